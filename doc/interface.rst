@@ -1,0 +1,164 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst -- Koheru-PTU ports and registers
+.. ----------------------------------------------------------------------------
+
+=====================
+Koheru-PTU interface
+=====================
+
+This document gives every port and register of ``koheru_ptu``. Behaviour behind
+them is in the *Koheru-PTU block specification*, whose section numbers are cited
+below.
+
+1 Ports
+=======
+
+The parameter TONE_LANES (1 to 3, written L) sets the width of the detector
+port. Every port below is a scalar or a packed vector, bit 0 the least
+significant.
+
+1.1 Clocks, resets and scan
+---------------------------
+
+The clock, reset and scan ports are listed below.
+
+==============  ====  =====  =====  =============================================
+Port            Dir   Bits   Clock  Function
+==============  ====  =====  =====  =============================================
+clk             in    1      --     1.2 GHz datapath clock
+aclk            in    1      --     600 MHz configuration clock, edge-aligned
+rst_n           in    1      clk    synchronous reset, active low
+aresetn         in    1      aclk   synchronous reset, active low
+scan_en         in    1      both   scan shift enable, 0 in func mode
+scan_in         in    16     both   scan chain inputs
+scan_out        out   16     both   scan chain outputs, 0 before stitching
+==============  ====  =====  =====  =============================================
+
+1.2 Streams
+-----------
+
+The stream ports are listed below. All run on clk.
+
+==============  ====  =======  ===========================================================
+Port            Dir   Bits     Content
+==============  ====  =======  ===========================================================
+s_smp_tdata     in    24       {Q[11:0], I[11:0]}, one chain's sample
+s_smp_tuser     in    1        chain
+s_smp_tvalid    in    1
+s_smp_tready    out   1
+m_fft_tdata     out   28       {Q[13:0], I[13:0]}
+m_fft_tuser     out   2        {start, chain}
+m_fft_tvalid    out   1
+m_fft_tready    in    1
+s_tone_tdata    in    76       {Q1[18:0], I1[18:0], Q0[18:0], I0[18:0]}
+s_tone_tuser    in    14       {start, pilot, index[11:0]}
+s_tone_tlast    in    1        1 on index 4095
+s_tone_tvalid   in    1
+s_tone_tready   out   1
+m_det_tdata     out   32 L     lane l in bits [32 l + 31 : 32 l]: {Q[15:0], I[15:0]}
+m_det_tuser     out   13 L     lane l in bits [13 l + 12 : 13 l]: {chain, index[11:0]}
+m_det_tkeep     out   4 L      lane l in bits [4 l + 3 : 4 l], all 1 when the lane carries an entry
+m_det_tlast     out   1        on the beat with entry (4095, chain 1)
+m_det_tvalid    out   1
+m_det_tready    in    1
+==============  ====  =======  ===========================================================
+
+1.3 Sideband
+------------
+
+The sideband runs on clk and is sampled in the cycle of ``sb_pkt_start``.
+
+==============  ====  =====  ==============================================================
+Port            Dir   Bits   Content
+==============  ====  =====  ==============================================================
+sb_pkt_start    in    1      packet start, one cycle
+sb_cfo          in    24     coarse CFO, signed NCO word in 2^-32 turn per 320 Msps sample
+sb_nsym         in    12     symbols in the packet including the reference, 0 if not known
+==============  ====  =====  ==============================================================
+
+1.4 AXI4-Lite
+-------------
+
+The AXI4-Lite slave runs on aclk. It has no protection or cache signals.
+
+==============  ====  =====
+Port            Dir   Bits
+==============  ====  =====
+s_axil_awaddr   in    12
+s_axil_awvalid  in    1
+s_axil_awready  out   1
+s_axil_wdata    in    32
+s_axil_wstrb    in    4
+s_axil_wvalid   in    1
+s_axil_wready   out   1
+s_axil_bresp    out   2
+s_axil_bvalid   out   1
+s_axil_bready   in    1
+s_axil_araddr   in    12
+s_axil_arvalid  in    1
+s_axil_arready  out   1
+s_axil_rdata    out   32
+s_axil_rresp    out   2
+s_axil_rvalid   out   1
+s_axil_rready   in    1
+==============  ====  =====
+
+2 Registers
+===========
+
+The registers are listed below. Addresses are byte addresses; bits not listed
+read 0 and ignore writes. RW registers return to the reset value on an aclk
+reset. Packet parameters take effect at the next packet (specification, section
+8.3).
+
+=======  ==============  ====  =======  ============  ==============================================
+Offset   Name            Type  Bits     Reset         Content
+=======  ==============  ====  =======  ============  ==============================================
+0x000    ID              RO    31:0     0x4B505455    block identifier
+0x004    CONFIG          RO    1:0      TONE_LANES    lane count
+0x008    STATUS          RW1C  0        0             TONE_ORDER: a tone beat broke the order
+                               1        0             LATE_ESTIMATE: an update was late at its sample
+                               2        0             SAMPLE_ORDER: a sample beat had the wrong chain
+0x010    IQ0             RW    15:0     0x4000        G_0, gain of chain 0, signed, 2^-14
+                               31:16    0x0000        P_0, phase coefficient of chain 0, signed, 2^-14
+0x014    IQ1             RW    15:0     0x4000        G_1
+                               31:16    0x0000        P_1
+0x020    SYMBOL_LENGTH   RW    12:0     4352          L, samples a symbol including the guard
+0x024    UPDATE_DELAY    RW    2:0      3             D, symbols from estimate to update (1 to 7)
+0x028    PILOT_MEAN      RW    11:0     0             M, signed mean pilot subcarrier
+0x02C    LSQ_SLOPE_GAIN  RW    19:0     51445         round(2^43 / Σ (m - M)^2)
+0x030    LSQ_PHASE_GAIN  RW    31:0     0             round(M · 2^43 / Σ (m - M)^2), signed
+0x034    CFO_GAIN        RW    15:0     0             CFO_KP, signed
+                               31:16    0             CFO_KI, signed
+0x038    SFO_GAIN        RW    15:0     0             SFO_KP, signed
+                               31:16    0             SFO_KI, signed
+0x03C    NCO_LIMIT       RW    23:0     3221225       40 ppm of a 6 GHz carrier as an NCO word
+0x040    SFO_RATIO       RW    15:0     1311          round(2^16 · 120 MHz / f_c), 6 GHz
+0x044    NCO_WORD        RO    31:0     0             w in force for the latest output
+0x048    FARROW_STEP     RO    31:0     0x60000000    step in force for the latest output
+=======  ==============  ====  =======  ============  ==============================================
+
+With the reset gains of 0 the loop holds the preset, so the loop is off until
+software writes its gains.
+
+3 Where requests meet
+=====================
+
+The outcome where two requests meet on one address or resource is given below.
+
+==========================================================  ==============================================================
+Case                                                        Outcome
+==========================================================  ==============================================================
+AXI4-Lite read and write of one address in one aclk cycle  the read returns the value before the write
+AXI4-Lite write address before data, or data before        the write waits for both; either order is accepted
+address
+Register-file read and write of one entry in one cycle      the read returns the old value
+SRAM read and write of one macro in one cycle               the read goes first; the write waits in that macro's queue
+Status set and clear in one clk cycle                       the set wins; the bit is 1
+Status clear pulse and a set one cycle later                the bit is 1 (the clear lasts one clk cycle)
+Configuration write during a packet                         packet parameters take effect at the next packet start;
+                                                            IQ coefficients within four clk cycles, pair not defined
+sb_pkt_start twice before the marked pair                   the later pulse's sb_cfo and sb_nsym are used
+sb_pkt_start while a late-estimate hold is in force         the hold ends; the new packet starts
+Tone beat out of order while its symbol drains              missing tones leave as zeros, tlast closes the symbol
+==========================================================  ==============================================================

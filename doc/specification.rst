@@ -1,0 +1,533 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst -- Koheru-PTU block specification
+.. ----------------------------------------------------------------------------
+
+==============================
+Koheru-PTU block specification
+==============================
+
+1 Design
+========
+
+Koheru-PTU tracks carrier frequency offset (CFO), sampling-clock offset (SFO) and
+common phase noise for the two receive chains of a 2x2 Wi-Fi 7 client baseband,
+and corrects their IQ imbalance. It is one flat block, top module
+``koheru_ptu``, on ASAP7 at 1.2 GHz, with about 52,000 placed cells and eight
+fakeram7_2048x39 SRAM macros.
+
+The time-domain path takes samples of both chains at 480 Msps, corrects IQ
+imbalance, resamples them to 320 Msps with a cubic Farrow interpolator and
+derotates them with an NCO before they leave for the FFT. The frequency-domain
+path buffers the tones that return from the FFT in the eight SRAMs, measures the
+phase of every pilot, fits a common phase and a phase slope, and derotates every
+tone before it goes to the MIMO detector. A second-order loop turns the
+per-symbol estimates into the NCO word and the Farrow step.
+
+Every result on the ports is defined bit for bit by this document. The reference
+model (``model/``) implements sections 4 to 7 and is the golden reference of the
+testbench.
+
+2 Clocks, modes and resets
+==========================
+
+2.1 Clocks
+----------
+
+Both clocks enter at the south-east corner from one source and are timed
+together. There is no asynchronous clock, no clock mux and no synchronizer.
+
+The clocks are listed below.
+
+=======  ============  ================  ===============  ===========================================
+Clock    Port          Period (func)     Period (shift)   Loads
+=======  ============  ================  ===============  ===========================================
+clk      ``clk``       833.33 ps         10 ns            datapaths, SRAMs, register file
+aclk     ``aclk``      1666.66 ps        10 ns            AXI4-Lite slave, configuration registers
+=======  ============  ================  ===============  ===========================================
+
+aclk rises with every other rising edge of clk. Paths between the clocks are
+single-cycle synchronous paths of clk, with no timing exception.
+
+2.2 Modes
+---------
+
+The modes are ``func`` and ``shift``. In shift, ``scan_en`` is 1 and both clocks
+run at 100 MHz. Full scan uses 16 chains (``scan_in[15:0]`` to
+``scan_out[15:0]``), stitched after placement. The RTL ties ``scan_out`` low.
+Clock gates sit behind the wrapper ``ptu_clock_gate`` (ICG cell), whose test
+enable is ``scan_en``.
+
+2.3 Resets
+----------
+
+Both resets are synchronous and active low, because ASAP7 scan flops have no
+asynchronous reset. ``rst_n`` belongs to clk and ``aresetn`` to aclk. Each is
+registered once in its own domain before it fans out; the registered reset is
+called ``rst`` (clk) or ``arst`` (aclk) below. The reset registers run on an
+ungated clock. Every clock gate's enable is ORed with its domain's registered
+reset, so that gated registers see the edges that reset them.
+
+A reset of clk alone has the following outcome.
+
+* While ``rst_n`` is low, and in the first clk cycle after it is sampled high,
+  ``s_smp_tready``, ``s_tone_tready``, ``m_fft_tvalid`` and ``m_det_tvalid`` are
+  0. A transfer offered in that cycle waits and is accepted in a later cycle.
+* The datapaths, the tone buffer's pointers and queues, the estimator, the loop
+  and the status bits are cleared. The SRAM contents are not cleared.
+* The time-domain path restarts as after a packet start with a zero NCO word and
+  the nominal Farrow step, at the first sample pair accepted after the reset,
+  without a start mark (section 5.4).
+* The tone side waits for a beat with index 0 (section 6.4). Tones pass
+  uncorrected until the next start mark.
+* The configuration registers keep their values, and AXI4-Lite accesses continue.
+
+A reset of aclk alone has the following outcome.
+
+* While ``aresetn`` is low, and in the first aclk cycle after it is sampled high,
+  ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0 and
+  ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0. An access offered in that cycle
+  is accepted in a later cycle.
+* Every configuration register returns to its reset value (IQ correction off,
+  loop parameters at their defaults, section 8).
+* clk traffic continues with those values: IQ coefficients take effect as in
+  section 8.3, packet parameters at the next packet start.
+* The status bits are held in clk and are not cleared by aclk's reset.
+
+3 Interfaces
+============
+
+The ports are listed in the interface description (*Koheru-PTU interface*,
+section 1). Every port is timed against the mean clock arrival at its registers.
+Inputs are driven by BUFx4_ASAP7_75t_R and outputs carry 10 fF.
+
+The port budgets in func mode are given below. In shift mode every port has 2.0 ns
+of the 10 ns period.
+
+================================  ======  ===========  ===========  ===========
+Ports                             Clock   Edge         Input        Output
+================================  ======  ===========  ===========  ===========
+s_smp\_                           clk     west         300 ps       330 ps
+m_fft\_                           clk     west         330 ps       330 ps
+s_tone\_                          clk     west         330 ps       330 ps
+m_det\_                           clk     east         420 ps       420 ps
+s_axil\_, aresetn                 aclk    south        750 ps       750 ps
+sb\_, rst_n                       clk     south        420 ps       --
+scan\_ (func)                     both    south        420 ps       420 ps
+================================  ======  ===========  ===========  ===========
+
+All streams are AXI4-Stream: a beat moves in a cycle where ``tvalid`` and
+``tready`` are both 1, and a master holds ``tvalid`` and its data until the beat
+moves. Koheru-PTU keeps that rule on its master ports, except across a clk reset.
+
+4 Number formats and rounding
+=============================
+
+4.1 Words
+---------
+
+The formats are given below. "Turns" means a phase as a fraction of a full
+rotation.
+
+=====================  ===================================  ===========================
+Quantity               Format                               Unit
+=====================  ===================================  ===========================
+Input sample I, Q      signed 12 bits                       --
+FFT-bound sample       signed 14 bits                       --
+Tone from the FFT      signed 19 bits                       --
+Tone to the detector   signed 16 bits                       --
+Phase (16 bits)        unsigned 16 bits, modulo 2^16        2^-16 turn
+Phase (32 bits)        unsigned 32 bits, modulo 2^32        2^-32 turn
+Sine, cosine           signed 16 bits, within +-32767       2^-15
+Tone index k           unsigned 12 bits (0 to 4095)         --
+Subcarrier m           k read as signed 12 bits             --
+NCO word w             signed 32 bits                       2^-32 turn per output sample
+Farrow step            unsigned 32 bits                     2^-30 input sample
+Slope estimate s       signed 32 bits                       2^-32 turn per subcarrier
+=====================  ===================================  ===========================
+
+Tones arrive in the FFT's natural order, so indices 2048 to 4095 are subcarriers
+-2048 to -1. Every product of a slope with a tone position uses m. Only SRAM
+addressing uses k.
+
+4.2 Rounding and saturation
+---------------------------
+
+Every narrowing rounds to nearest, ties away from zero, and saturates. For an
+integer v and a shift n of at least 1:
+
+    rnd(v, n) = floor((v + 2^(n-1) - [v < 0]) / 2^n)
+
+where [v < 0] is 1 for a negative v and 0 otherwise. sat_b(v) clamps v to
+[-2^(b-1), 2^(b-1) - 1], and sat(v, L) clamps v to [-L, L].
+
+A 32-bit phase θ is narrowed to 16 bits as
+
+    ph16(θ) = ((θ + 2^15) mod 2^32) >> 16
+
+which rounds to nearest with ties upward (away from zero for an unsigned value)
+and wraps modulo a turn.
+
+Inside a CORDIC iteration the shift ``>>>`` is the arithmetic shift of the
+iteration itself (floor division by a power of two); it narrows no word, since
+the iteration keeps its width.
+
+4.3 Sine and cosine
+-------------------
+
+Every sine and cosine in the block comes from one rotation CORDIC,
+``sincos(p)`` for a 16-bit phase p, computed as follows.
+
+1. q = p[15:14] and a = p[13:0].
+2. x = 79592, y = 0, z = a x 16 (units of 2^-20 turn). x and y are signed 20 bits
+   and z signed 20 bits.
+3. For i = 0 to 15: if z >= 0 then x' = x - (y >>> i), y' = y + (x >>> i),
+   z' = z - A_i; else x' = x + (y >>> i), y' = y - (x >>> i), z' = z + A_i.
+4. c0 = sat(rnd(x, 2), 32767) and s0 = sat(rnd(y, 2), 32767).
+5. By q: 0 gives (c0, s0), 1 gives (-s0, c0), 2 gives (-c0, -s0) and 3 gives
+   (s0, -c0).
+
+The arctangent table A_i = round(atan(2^-i) / 2π x 2^20), for i = 0 to 15, is
+131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41, 20,
+10, 5.
+
+4.4 Angle
+---------
+
+The angle of a pilot, ``angle(I, Q)`` for 19-bit I and Q, comes from one
+vectoring CORDIC with 16 iterations, computed as follows.
+
+1. If I >= 0 then x = I, y = Q, z = 0; else x = -I, y = -Q, z = 2^19. x and y are
+   signed 21 bits, and z is taken modulo 2^20 (units of 2^-20 turn).
+2. For i = 0 to 15: if y >= 0 then x' = x + (y >>> i), y' = y - (x >>> i),
+   z' = z + A_i; else x' = x - (y >>> i), y' = y + (x >>> i), z' = z - A_i.
+3. The angle is ((z + 8) mod 2^20) >> 4, a 16-bit phase.
+
+5 Time-domain path
+==================
+
+5.1 Sample input
+----------------
+
+``s_smp_`` carries one sample a beat, {Q, I} in ``tdata`` and the chain in
+``tuser``. Beats come in pairs, chain 0 then chain 1 of the same sample instant,
+at most four beats in five cycles. The block expects chain 0 after a clk reset
+and the other chain after each beat it uses. A beat whose chain is not the
+expected one is dropped and sets ``STATUS.SAMPLE_ORDER``. Pair n is the n-th pair
+accepted since the clk reset, counted from 0.
+
+``s_smp_tready`` stays 1 at four beats in five cycles as long as
+``m_fft_tready`` is 1 and no late-estimate hold is in force (section 7.3).
+
+5.2 IQ corrector
+----------------
+
+Each chain c has a gain G_c and a phase coefficient P_c (signed 16 bits, 2^-14).
+The corrected sample is
+
+    I' = I,  Q' = sat_12(rnd(G_c · Q + P_c · I, 14))
+
+With the reset values G = 16384 and P = 0 the corrector passes samples unchanged.
+
+5.3 Farrow resampler
+--------------------
+
+The resampler keeps the corrected samples x[n] of each chain (I and Q alike) and
+x[n] = 0 before the first pair after a clk reset. Output k has a position p_k in
+input pairs, held with 30 fraction bits. Its base index and fraction are p_k
+rounded to 16 fraction bits:
+
+    n_k = floor(p_k + 2^-17),  mu_k = floor((p_k + 2^-17 - n_k) · 2^16)
+
+With d(j) = x[n_k + j] and mu = mu_k the output is
+
+    h3 = -d(-1) + 3·d(0) - 3·d(1) + d(2)
+    h2 = 3·d(-1) - 6·d(0) + 3·d(1)
+    h1 = -2·d(-1) - 3·d(0) + 6·d(1) - d(2)
+    t2 = h2 + rnd(h3 · mu, 16)
+    t1 = h1 + rnd(t2 · mu, 16)
+    t0 = rnd(t1 · mu, 16)
+    y_k = sat_12(d(0) + rnd(t0 · 10923, 16))
+
+This is the cubic Lagrange interpolator in Horner form, scaled by 6 until the
+last step. Both chains use the same n_k and mu_k. Output k is computed once pair
+n_k + 2 has arrived.
+
+Positions advance by the step in force for each output, p_k = p_(k-1) + step_k.
+After a clk reset p_0 = 0.
+
+5.4 Packet start
+----------------
+
+``sb_pkt_start`` is a one-cycle pulse with ``sb_cfo`` (signed 24 bits, an NCO word
+in 2^-32 turn a sample) and ``sb_nsym`` (unsigned 12 bits, the symbols of the
+packet including its reference symbol; 0 means not known). The first chain-0
+beat accepted in the cycle of the pulse or later marks pair K, the packet's
+first input pair. A later pulse before that beat replaces the earlier one.
+
+The outputs of the running timeline continue while n_k < K. The first output
+with n_k >= K is replaced by output 0 of the packet, at p_0 = K exactly
+(mu = 0, so y_0 = x[K]). From there, k counts the packet's outputs.
+
+At the packet start the loop is preset (section 7.2), the packet parameters are
+latched (section 8.3), the NCO phase is set to 0, pending updates of the earlier
+packet are discarded and any late-estimate hold ends.
+
+5.5 NCO derotator
+-----------------
+
+One phase θ_k (32 bits) serves both chains of output k. θ_0 = 0 at the packet
+start and after a clk reset, and θ_k = (θ_(k-1) + w_k) mod 2^32, with w_k the
+word in force for output k. With (c, s) = sincos(ph16(θ_k)) the FFT-bound sample
+is
+
+    I_out = sat_14(rnd(I · c + Q · s, 13)),  Q_out = sat_14(rnd(Q · c - I · s, 13))
+
+5.6 FFT-bound stream
+--------------------
+
+``m_fft_`` carries chain 0 then chain 1 of each output k, {Q, I} in ``tdata`` and
+{start, chain} in ``tuser``. The start bit is 1 on both beats of output 0 of a
+packet and 0 elsewhere.
+
+6 Tone buffer and tone lanes
+============================
+
+6.1 Tone input
+--------------
+
+``s_tone_`` carries one tone index of both chains a beat: {Q1, I1, Q0, I0} in
+``tdata`` and {start, pilot, index} in ``tuser``, with ``tlast`` on index 4095.
+A symbol is 4,096 beats in natural order. The start bit counts only on a beat
+with index 0: the symbol that it opens is the packet's reference symbol.
+
+At the FFT's symbol rate (4,096 beats in at least 16,320 cycles) the fill never
+waits for the drain, and with ``m_det_tready`` at 1 the latency rule of section
+6.6 holds. Faster bursts are allowed and are held off by ``s_tone_tready``.
+
+6.2 Storage
+-----------
+
+The eight SRAMs are indexed {bank, chain, parity}, addressed by k[11:1] with
+parity k[0], and hold one tone a word: {pilot, Q[18:0], I[18:0]}. Symbols fill the
+banks in turn, from bank 0 after a clk reset. A beat writes both chains' words of
+its parity in its bank.
+
+6.3 Drain
+---------
+
+A symbol drains in the order (k, chain 0), (k, chain 1), (k + 1, chain 0) and so
+on, TONE_LANES entries a cycle, in 8,192 / TONE_LANES cycles rounded up when
+nothing stalls. Any three consecutive entries lie in different SRAMs.
+
+The drain of a symbol starts when the drain of the symbol before has ended and
+
+* for a tracked symbol, once its estimate is ready (after its last pilot);
+* for a reference or uncorrected symbol, once its first tone is written.
+
+An entry is read only after it has been written. When a read and a write need one
+SRAM in the same cycle the read goes first. Writes wait in a queue of 8 entries
+for each SRAM, in order, and a tone counts as written only when both chains'
+words are in their SRAMs. ``s_tone_tready`` is 0 while a queue that the next beat
+needs is full, and while the bank that the next symbol needs has not drained.
+``m_det_tready`` at 0 stalls the drain.
+
+6.4 Order and recovery
+----------------------
+
+The block checks every beat against the expected index: 0 at the start of a
+symbol, then one more than the last, with ``tlast`` exactly on index 4095. A beat
+that breaks the rule sets ``STATUS.TONE_ORDER`` and ends the current symbol.
+
+* If that symbol's drain has started, the drain finishes it: tones that were not
+  written leave as zeros with their indices, and ``tlast`` closes the symbol.
+* Otherwise the symbol is discarded and its bank released.
+* The packet's tracking stops: the loop is frozen (section 7.3), and tones pass
+  uncorrected until the next start mark.
+* If the offending beat has index 0 it opens a new symbol, with its start mark if
+  it has one. Otherwise beats are dropped up to the next beat with index 0.
+
+After a clk reset the block drops beats up to the first beat with index 0, which
+opens a symbol; this sets no status bit.
+
+6.5 Tone lanes
+--------------
+
+Each entry of a symbol is derotated by the symbol's estimate (φ, s), latched for
+its bank when the symbol's fit ends. The reference symbol and uncorrected symbols
+use (0, 0). With θ = (φ + s · m) mod 2^32 and (c, s_θ) = sincos(ph16(θ)):
+
+    I_out = sat_16(rnd(I · c + Q · s_θ, 18)),  Q_out = sat_16(rnd(Q · c - I · s_θ, 18))
+
+``m_det_`` carries TONE_LANES entries a beat, lane 0 first, each with {Q, I} in
+its 32 bits of ``tdata`` and {chain, index} in its 13 bits of ``tuser``. The four
+``tkeep`` bits of a lane are 1 when it carries an entry. A symbol starts on a
+new beat, and ``tlast`` marks the beat with entry (4095, chain 1). With three
+lanes the last beat of a symbol carries two entries.
+
+6.6 Latency
+-----------
+
+From the cycle in which the last pilot of a tracked symbol is accepted to the
+cycle in which its first corrected beat is valid on ``m_det_`` takes at most 36
+cycles, when the previous symbol's drain has ended and ``m_det_tready`` is 1.
+
+The worst drain time of a tracked symbol is 8,192 / TONE_LANES cycles rounded up,
+for every lane count: reads go before writes, so the tail after the last pilot
+(subcarriers -43 to -1 with the pilot set of section 7.1) never stalls the drain.
+
+7 Estimation and loop
+=====================
+
+7.1 Pilots and the register file
+--------------------------------
+
+The first 64 beats of a symbol with the pilot flag are its pilots, numbered j = 0
+to 63 in order of arrival. Further flagged beats are treated as data. The pilot
+register file holds 128 entries of 16 bits: entry j for chain 0 and entry 64 + j
+for chain 1. It has two write ports (W0, W1) and two read ports (R0, R1). A read
+takes one cycle from registered address to the operand register. A read and a
+write of one entry in the same cycle return the old value.
+
+The reference model uses 64 pilots at subcarriers +-44, +-100, +-172, +-228,
++-292, +-348, +-420, +-476, +-540, +-596, +-668, +-724, +-788, +-844, +-916,
++-972, +-1036, +-1092, +-1164, +-1220, +-1284, +-1340, +-1412, +-1468, +-1532,
++-1588, +-1660, +-1716, +-1780, +-1836, +-1908 and +-1964. The block reads the
+pilot flag and does not depend on this set.
+
+7.2 Residual, fit and estimate
+------------------------------
+
+For each pilot, a_c = angle(I_c, Q_c) for chain c.
+
+In the reference symbol, a_0 is written to entry j (W0) and a_1 to entry 64 + j
+(W1), and the estimate is φ = 0, s = 0.
+
+In each later symbol of the packet, R0 and R1 read ref_0 = entry j and
+ref_1 = entry 64 + j. With the estimate (φ, s) of the symbol before,
+
+    pred = ph16((φ + s · m) mod 2^32)
+    d_c  = (a_c - ref_c - pred) mod 2^16
+    r_c  = d_c[14:0] read as signed 15 bits
+
+so r_c is the residual modulo half a turn, and a pilot's BPSK sign drops out. With
+M = PILOT_MEAN the unit accumulates, over the symbol's pilots,
+
+    Sr = Σ (r_0 + r_1),  Su = Σ (m - M) · (r_0 + r_1)
+
+After the 64th pilot, or at ``tlast`` if the symbol had fewer, the fit gives
+
+    δs = rnd(Su · LSQ_SLOPE_GAIN, 27)
+    δφ = Sr · 2^9 - rnd(Su · LSQ_PHASE_GAIN, 27)
+    φ  = (φ + δφ) mod 2^32,  s = sat_32(s + δs)
+
+LSQ_SLOPE_GAIN is round(2^43 / Σ (m - M)^2) over the 128 residuals and
+LSQ_PHASE_GAIN is round(M · 2^43 / Σ (m - M)^2), so that δs is the least-squares
+slope in 2^-32 turn a subcarrier and δφ the fitted phase in 2^-32 turn. The new
+(φ, s) is the symbol's estimate for its drain and the prediction for the next
+symbol. The estimates are accumulated over the packet, as in the pre-compensation
+of Chou and Wu (*Sampling clock frequency synchronization for WiMAX*, section IV).
+
+7.3 Loop
+--------
+
+Each tracked symbol n (n = 1, 2, ... from the reference symbol) gives an update
+from e_f = sat_32(δφ) and e_s = δs. The loop keeps two integrators, cleared at the
+packet start:
+
+    i_f = sat(i_f + rnd(e_f · CFO_KI, 24), NCO_LIMIT)
+    w   = sat(w_pre + i_f + rnd(e_f · CFO_KP, 24), NCO_LIMIT)
+    i_s = sat(i_s + rnd(e_s · SFO_KI, 24), STEP_LIMIT)
+    step = STEP_NOMINAL + sat(s_pre + i_s + rnd(e_s · SFO_KP, 24), STEP_LIMIT)
+
+with STEP_NOMINAL = 1.5 · 2^30 and STEP_LIMIT = 64425 (40 ppm of the nominal step).
+At the packet start the preset is
+
+    w_pre = sat(sb_cfo, NCO_LIMIT),  s_pre = sat(-rnd(sb_cfo · SFO_RATIO, 16), STEP_LIMIT)
+
+and (w, step) = (w_pre, STEP_NOMINAL + s_pre) is in force from output 1. After a
+clk reset (w, step) = (0, STEP_NOMINAL). The preset follows from one crystal at
+each end: SFO_RATIO is 1.5 · 2^46 / (2^32 · f_c / f_s) with f_s = 320 MHz, that is
+round(2^16 · 120 MHz / f_c).
+
+The update of symbol n is in force from output (n + D) · L of the packet, where
+D = UPDATE_DELAY and L = SYMBOL_LENGTH. Updates are applied in order.
+
+If at output (n + D) · L the update of symbol n has not arrived, output (n + D) · L
+and those after it wait (``m_fft_tvalid`` 0), ``STATUS.LATE_ESTIMATE`` is set, and
+output (n + D) · L leaves once the update has arrived. The block waits only for
+symbols that can still give an update: it does not wait
+
+* for n > sb_nsym - 1 when sb_nsym is not 0; such updates are discarded;
+* once the loop is frozen by a tone order error in the packet (section 6.4): the
+  last (w, step) stays in force until the next packet start;
+* after a new packet start, which ends any wait.
+
+The tracker pulls in a residual CFO of up to a quarter turn a symbol, about
++-18 kHz at L = 4,352, since the residual is taken modulo half a turn. The coarse
+CFO from the preamble (``sb_cfo``) must be within that range of the true offset.
+
+8 Configuration and status
+==========================
+
+8.1 AXI4-Lite
+-------------
+
+The slave has 12-bit addresses and 32-bit data, one write and one read in flight.
+A write is accepted when both its address and data are valid. Every response is
+OKAY. Unmapped addresses read 0 and ignore writes. ``s_axil_wstrb`` selects the
+bytes written. When a read and a write of one address are accepted in the same
+aclk cycle, the read returns the value before the write.
+
+8.2 Registers
+-------------
+
+The registers are listed in the interface description (*Koheru-PTU interface*,
+section 2).
+
+8.3 When a value takes effect
+-----------------------------
+
+The IQ coefficients take effect on a sample pair between one and four clk cycles
+after the write is accepted. The pair is not defined, so software changes them
+between packets. Every other parameter is a packet parameter: the time-domain
+path latches SYMBOL_LENGTH, UPDATE_DELAY, CFO_KP, CFO_KI, SFO_KP, SFO_KI,
+NCO_LIMIT and SFO_RATIO at the packet start, and the tone side latches
+PILOT_MEAN, LSQ_SLOPE_GAIN and LSQ_PHASE_GAIN at the start mark. A write during a
+packet therefore takes effect at the next one.
+
+8.4 Status
+----------
+
+The status bits are set by clk logic, held in clk and read by aclk as levels.
+Writing 1 to a bit of STATUS clears it: the write flips a toggle register in
+aclk, and clk clears the bit in the one clk cycle in which it sees the toggle
+change, within two clk cycles of the write. A set in that cycle wins over the
+clear. A read accepted after the write's response returns the cleared value.
+
+9 Units
+=======
+
+The units and their estimated sizes are given below. The estimates are for
+TONE_LANES = 2 and are replaced by counts at the first synthesis.
+
+===================  ==========================================================  ===========
+Module               Function                                                    Region
+===================  ==========================================================  ===========
+ptu_smp_in           AXI4-Stream slave, chain check, packet mark                 west, north
+ptu_iqc              two coefficients a chain                                    west, north
+ptu_farrow           cubic Farrow, one datapath for both chains                  west, north
+ptu_nco              phase, sine and cosine, complex multiply                    west, north
+ptu_fft_out          skid buffer, ``m_fft_``                                     west
+ptu_loop             update queue, second-order loops, hold                      west
+ptu_tone_buf         ``s_tone_``, order check, fill, drain, write queues         west, channels
+ptu_sram_2048x39     fakeram7_2048x39 with input and output registers (x8)       channels
+ptu_estimator        pilot stream to estimate and update                         south-west
+ptu_cordic_vec       vectoring CORDIC, both chains, two iterations a cycle       south-west
+ptu_pilot_rf         128 x 16 flops, W0, W1, R0, R1                              south-west
+ptu_lsq              sums, fit and estimate                                      south-west
+ptu_sincos           rotation CORDIC, two iterations a cycle                     shared
+ptu_tone_lane        phase, sine and cosine, complex multiply (x TONE_LANES)     east
+ptu_det_out          ``m_det_`` formatting, skid buffer                          east
+ptu_csr              AXI4-Lite slave, registers, status                          south
+ptu_clock_gate       ICG wrapper                                                 --
+===================  ==========================================================  ===========
