@@ -69,9 +69,10 @@ reset, so that gated registers see the edges that reset them.
 
 A reset of clk alone has the following outcome.
 
-* While ``rst_n`` is low, and in the first clk cycle after it is sampled high,
-  ``s_smp_tready``, ``s_tone_tready``, ``m_fft_tvalid`` and ``m_det_tvalid`` are
-  0. A transfer offered in that cycle waits and is accepted in a later cycle.
+* ``s_smp_tready``, ``s_tone_tready``, ``m_fft_tvalid`` and ``m_det_tvalid`` are
+  0 from the first clk edge that samples ``rst_n`` low until the end of the first
+  cycle after the edge that samples it high. A transfer offered in that cycle
+  waits and is accepted in a later cycle.
 * The datapaths, the tone buffer's pointers and queues, the estimator, the loop
   and the status bits are cleared. The SRAM contents are not cleared.
 * The time-domain path restarts as after a packet start with a zero NCO word and
@@ -83,10 +84,10 @@ A reset of clk alone has the following outcome.
 
 A reset of aclk alone has the following outcome.
 
-* While ``aresetn`` is low, and in the first aclk cycle after it is sampled high,
-  ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0 and
-  ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0. An access offered in that cycle
-  is accepted in a later cycle.
+* ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``
+  and ``s_axil_rvalid`` are 0 from the first aclk edge that samples ``aresetn``
+  low until the end of the first aclk cycle after the edge that samples it high.
+  An access offered in that cycle is accepted in a later cycle.
 * Every configuration register returns to its reset value (IQ correction off,
   loop parameters at their defaults, section 8).
 * clk traffic continues with those values: IQ coefficients take effect as in
@@ -436,10 +437,13 @@ packet start:
 
     i_f = sat(i_f + rnd(e_f · CFO_KI, 24), NCO_LIMIT)
     w   = sat(w_pre + i_f + rnd(e_f · CFO_KP, 24), NCO_LIMIT)
-    i_s = sat(i_s + rnd(e_s · SFO_KI, 24), STEP_LIMIT)
-    step = STEP_NOMINAL + sat(s_pre + i_s + rnd(e_s · SFO_KP, 24), STEP_LIMIT)
+    i_s = sat(i_s + rnd(e_s · SFO_KI, 16), STEP_LIMIT)
+    step = STEP_NOMINAL + sat(s_pre + i_s + rnd(e_s · SFO_KP, 16), STEP_LIMIT)
 
 with STEP_NOMINAL = 1.5 · 2^30 and STEP_LIMIT = 64425 (40 ppm of the nominal step).
+The SFO terms are scaled by 2^-16 and the CFO terms by 2^-24, because a slope
+error of one unit a symbol is worth only about 0.35 step units, against 2^24 / L
+NCO units for one unit of phase error.
 At the packet start the preset is
 
     w_pre = sat(sb_cfo, NCO_LIMIT),  s_pre = sat(-rnd(sb_cfo · SFO_RATIO, 16), STEP_LIMIT)
@@ -460,7 +464,11 @@ symbols that can still give an update: it does not wait
 * for n > sb_nsym - 1 when sb_nsym is not 0; such updates are discarded;
 * once the loop is frozen by a tone order error in the packet (section 6.4): the
   last (w, step) stays in force until the next packet start;
-* after a new packet start, which ends any wait.
+* after a new packet start: the pulse of ``sb_pkt_start`` ends any wait at once
+  and discards the remaining updates of the earlier packet. Outputs of the earlier
+  packet formed between the pulse and the new packet's output 0 therefore keep
+  the (w, step) in force at the pulse, and an update of the earlier packet that
+  falls due among them is not applied.
 
 The tracker pulls in a residual CFO of up to a quarter turn a symbol, about
 +-18 kHz at L = 4,352, since the residual is taken modulo half a turn. The coarse
