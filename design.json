@@ -37,7 +37,19 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 30,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=minus40",
+      "+test=exit3",
+      "+test=late",
+      "+test=clk_reset",
+      "+test=aclk_reset",
+      "+test=tone_order",
+      "+test=status_race",
+      "+test=restart",
+      "+test=fill_stress",
+      "+test=axi"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ptu_model.py",
