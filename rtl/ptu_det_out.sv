@@ -125,12 +125,23 @@ module ptu_det_out #(
         end
     end
 
+    // The sideband is reset so that no control output is unknown before the
+    // first beat.
     always_ff @(posedge clk) begin
-        if (from_buffer | bypass) begin
-            m_det_tdata <= next_data;
+        if (rst) begin
+            m_det_tuser <= '0;
+            m_det_tkeep <= '0;
+            m_det_tlast <= 1'b0;
+        end else if (from_buffer | bypass) begin
             m_det_tuser <= next_user;
             m_det_tkeep <= next_keep;
             m_det_tlast <= next_beat[WIDTH-1];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (from_buffer | bypass) begin
+            m_det_tdata <= next_data;
         end
     end
 

@@ -100,12 +100,26 @@ module ptu_fft_out (
     // closed from the first cycle of rst to the first cycle after it
     assign m_fft_tvalid = output_valid & ~rst;
 
+    // The sideband is reset so that no control output is unknown before the
+    // first beat.
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            m_fft_tuser <= 2'b00;
+        end else if (~output_valid | m_fft_tready) begin
+            if (skid_valid) begin
+                m_fft_tuser <= skid[29:28];
+            end else if (pop) begin
+                m_fft_tuser <= head[29:28];
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (~output_valid | m_fft_tready) begin
             if (skid_valid) begin
-                {m_fft_tuser, m_fft_tdata} <= skid;
+                m_fft_tdata <= skid[27:0];
             end else if (pop) begin
-                {m_fft_tuser, m_fft_tdata} <= head;
+                m_fft_tdata <= head[27:0];
             end
         end else if (pop) begin
             skid <= head;
