@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module koheru_ptu #(
-    parameter int TONE_LANES = 2
+    parameter int TONE_LANES = 1
 ) (
     input  logic                       clk,
     input  logic                       aclk,

@@ -1,0 +1,96 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# ci.py -- run the continuous integration steps and count them
+# ----------------------------------------------------------------------------
+
+import argparse
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+SIGNOFF = "signoff run signoff/koheru_ptu.toml"
+EARLY_DEF = "build/flow/scan_stitch/koheru_ptu.def"
+
+# name, command, time-out in seconds, verdict rule
+STEPS = [
+    ("model", "python3 -m pytest -q tests", 600, "exit"),
+    ("function", f"{SIGNOFF} --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8",
+     3600, "signoff"),
+    ("flow", "make ci-flow", 3600, "exit"),
+    ("equivalence", "make equivalence", 3600, "exit"),
+    ("floorplan", "make check-floorplan check-floorplan-selftest", 600, "exit"),
+    ("own-checks", "make checks-selftest four-state vt-share", 900, "exit"),
+    ("early", f"{SIGNOFF} --early {EARLY_DEF} --out build/signoff/ci-early -j 8", 3600, "signoff"),
+]
+
+# The verdicts that a partial sign-off run may end with.  OPEN means that
+# every failure stands in signoff/pending with its reason.
+ACCEPTED = ("SIGNOFF PARTIAL", "SIGNOFF OPEN", "SIGNOFF PASS")
+
+
+def judge(rule, status, output):
+    if status != 0:
+        return False, f"exit {status}"
+    if rule == "exit":
+        return True, "exit 0"
+    lines = [line.strip() for line in output.splitlines() if line.strip()]
+    if not lines:
+        return False, "no output"
+    last = lines[-1]
+    if last.startswith(ACCEPTED):
+        return True, last.split(" (")[0]
+    return False, f"unread verdict: {last[:80]}"
+
+
+def run_step(name, command, limit, rule, logs):
+    log = logs / f"{name}.log"
+    start = time.time()
+    try:
+        result = subprocess.run(command, shell=True, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                                text=True, timeout=limit)
+        status, output = result.returncode, result.stdout
+    except subprocess.TimeoutExpired as expired:
+        status = 124
+        output = (expired.stdout or b"").decode(errors="replace") if isinstance(expired.stdout, bytes) \
+            else (expired.stdout or "")
+        output += f"\ntime-out after {limit} s\n"
+    log.write_text(output)
+    passed, reason = judge(rule, status, output)
+    seconds = time.time() - start
+    print(f"STEP {name:<12} {'PASS' if passed else 'FAIL'}  {seconds:7.1f} s  {reason}  ({command})",
+          flush=True)
+    if not passed:
+        print("\n".join(output.splitlines()[-25:]), flush=True)
+    return passed
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--only", nargs="*", help="steps to run, by name")
+    parser.add_argument("--logs", default="build/ci")
+    arguments = parser.parse_args()
+
+    names = [step[0] for step in STEPS]
+    chosen = arguments.only or names
+    unknown = [name for name in chosen if name not in names]
+    if unknown:
+        print(f"unknown steps: {' '.join(unknown)}")
+        return 2
+
+    logs = Path(arguments.logs)
+    logs.mkdir(parents=True, exist_ok=True)
+    passed = failed = 0
+    for name, command, limit, rule in STEPS:
+        if name not in chosen:
+            continue
+        if run_step(name, command, limit, rule, logs):
+            passed += 1
+        else:
+            failed += 1
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
