@@ -13,9 +13,9 @@ below.
 1 Ports
 =======
 
-The parameter TONE_LANES (1 to 3, written L) sets the width of the detector
-port. Every port below is a scalar or a packed vector, bit 0 the least
-significant.
+The parameter TONE_LANES (1 to 3, default 1, written n below) sets the width of
+the detector port. Every port below is a scalar or a packed vector, bit 0 the
+least significant.
 
 1.1 Clocks, resets and scan
 ---------------------------
@@ -37,7 +37,8 @@ scan_out        out   16     both   scan chain outputs, 0 before stitching
 1.2 Streams
 -----------
 
-The stream ports are listed below. All run on clk.
+The stream ports are listed below. All run on clk. Lane l (0 to n - 1) of the
+detector port occupies the bit fields given in the table.
 
 ==============  ====  =======  ===========================================================
 Port            Dir   Bits     Content
@@ -55,9 +56,9 @@ s_tone_tuser    in    14       {start, pilot, index[11:0]}
 s_tone_tlast    in    1        1 on index 4095
 s_tone_tvalid   in    1
 s_tone_tready   out   1
-m_det_tdata     out   32 L     lane l in bits [32 l + 31 : 32 l]: {Q[15:0], I[15:0]}
-m_det_tuser     out   13 L     lane l in bits [13 l + 12 : 13 l]: {chain, index[11:0]}
-m_det_tkeep     out   4 L      lane l in bits [4 l + 3 : 4 l], all 1 when the lane carries an entry
+m_det_tdata     out   32 n     lane l in bits [32 l + 31 : 32 l]: {Q[15:0], I[15:0]}
+m_det_tuser     out   13 n     lane l in bits [13 l + 12 : 13 l]: {chain, index[11:0]}
+m_det_tkeep     out   4 n      lane l in bits [4 l + 3 : 4 l], all 1 when the lane carries an entry
 m_det_tlast     out   1        on the beat with entry (4095, chain 1)
 m_det_tvalid    out   1
 m_det_tready    in    1
@@ -79,7 +80,8 @@ sb_nsym         in    12     symbols in the packet including the reference, 0 if
 1.4 AXI4-Lite
 -------------
 
-The AXI4-Lite slave runs on aclk. It has no protection or cache signals.
+The AXI4-Lite slave runs on aclk. It has no protection or cache signals, and
+both response ports always return OKAY (0).
 
 ==============  ====  =====
 Port            Dir   Bits
@@ -106,10 +108,10 @@ s_axil_rready   in    1
 2 Registers
 ===========
 
-The registers are listed below. Addresses are byte addresses; bits not listed
-read 0 and ignore writes. RW registers return to the reset value on an aclk
-reset. Packet parameters take effect at the next packet (specification, section
-8.3).
+The registers are listed below. Addresses are byte addresses decoded on all 12
+bits, so an address that is not a multiple of 4 is unmapped. Bits not listed read
+0 and ignore writes. RW registers return to their reset values on an aclk reset.
+Packet parameters take effect at the next packet (specification, section 8.3).
 
 =======  ==============  ====  =======  ============  ==============================================
 Offset   Name            Type  Bits     Reset         Content
@@ -126,7 +128,7 @@ Offset   Name            Type  Bits     Reset         Content
 0x020    SYMBOL_LENGTH   RW    12:0     4352          L, samples a symbol including the guard
 0x024    UPDATE_DELAY    RW    2:0      3             D, symbols from estimate to update (1 to 7)
 0x028    PILOT_MEAN      RW    11:0     0             M, signed mean pilot subcarrier
-0x02C    LSQ_SLOPE_GAIN  RW    19:0     51445         round(2^43 / Σ (m - M)^2)
+0x02C    LSQ_SLOPE_GAIN  RW    19:0     51445         round(2^43 / Σ (m - M)^2), unsigned
 0x030    LSQ_PHASE_GAIN  RW    31:0     0             round(M · 2^43 / Σ (m - M)^2), signed
 0x034    CFO_GAIN        RW    15:0     0             CFO_KP, signed
                                31:16    0             CFO_KI, signed
@@ -137,6 +139,14 @@ Offset   Name            Type  Bits     Reset         Content
 0x044    NCO_WORD        RO    31:0     0             w in force for the latest output
 0x048    FARROW_STEP     RO    31:0     0x60000000    step in force for the latest output
 =======  ==============  ====  =======  ============  ==============================================
+
+STATUS, NCO_WORD and FARROW_STEP are held in clk. They take the reset values
+above on a clk reset and keep their values through an aclk reset. A write of 1
+clears a STATUS bit only when ``s_axil_wstrb[0]`` is 1.
+
+UPDATE_DELAY is stored as written, and 0 is not raised to 1. A value of 0 stops
+the FFT-bound stream at the first update of a packet (specification, section
+12.5).
 
 With the reset gains of 0 the loop holds the preset, so the loop is off until
 software writes its gains.
@@ -149,16 +159,17 @@ The outcome where two requests meet on one address or resource is given below.
 ==========================================================  ==============================================================
 Case                                                        Outcome
 ==========================================================  ==============================================================
-AXI4-Lite read and write of one address in one aclk cycle  the read returns the value before the write
-AXI4-Lite write address before data, or data before        the write waits for both; either order is accepted
-address
+AXI4-Lite read and write of one address in one aclk cycle   the read returns the value before the write
+AXI4-Lite write address and data in separate cycles         the write waits for both, in either order
 Register-file read and write of one entry in one cycle      the read returns the old value
-SRAM read and write of one macro in one cycle               the read goes first; the write waits in that macro's queue
-Status set and clear in one clk cycle                       the set wins; the bit is 1
+SRAM read and write of one macro in one cycle               the read goes first, and the write waits in that macro's queue
+Status set and clear in one clk cycle                       the set wins, and the bit is 1
 Status clear pulse and a set one cycle later                the bit is 1 (the clear lasts one clk cycle)
-Configuration write during a packet                         packet parameters take effect at the next packet start;
-                                                            IQ coefficients within four clk cycles, pair not defined
+Configuration write during a packet                         packet parameters take effect at the next packet start, IQ
+                                                            coefficients within four clk cycles on a pair not defined
+NCO_LIMIT or SFO_RATIO write between pair K and output 0    the packet's preset is not defined (specification, section
+                                                            12.6)
 sb_pkt_start twice before the marked pair                   the later pulse's sb_cfo and sb_nsym are used
-sb_pkt_start while a late-estimate hold is in force         the hold ends; the new packet starts
-Tone beat out of order while its symbol drains              missing tones leave as zeros, tlast closes the symbol
+sb_pkt_start while a late-estimate hold is in force         the hold ends, and the new packet starts
+Tone beat out of order while its symbol drains              missing tones leave as zeros, and tlast closes the symbol
 ==========================================================  ==============================================================

@@ -12,7 +12,7 @@ Koheru-PTU block specification
 Koheru-PTU tracks carrier frequency offset (CFO), sampling-clock offset (SFO) and
 common phase noise for the two receive chains of a 2x2 Wi-Fi 7 client baseband,
 and corrects their IQ imbalance. It is one flat block, top module
-``koheru_ptu``, on ASAP7 at 1.2 GHz, with about 52,000 placed cells and eight
+``koheru_ptu``, on ASAP7 at 1.2 GHz, with one tone lane (section 9.2) and eight
 fakeram7_2048x39 SRAM macros.
 
 The time-domain path takes samples of both chains at 480 Msps, corrects IQ
@@ -24,8 +24,8 @@ tone before it goes to the MIMO detector. A second-order loop turns the
 per-symbol estimates into the NCO word and the Farrow step.
 
 Every result on the ports is defined bit for bit by this document. The reference
-model (``model/``) implements sections 4 to 7 and is the golden reference of the
-testbench.
+model (*Koheru-PTU reference model*) implements sections 4 to 7 and is the golden
+reference of the testbench.
 
 2 Clocks, modes and resets
 ==========================
@@ -62,7 +62,7 @@ enable is ``scan_en``.
 
 Both resets are synchronous and active low, because ASAP7 scan flops have no
 asynchronous reset. ``rst_n`` belongs to clk and ``aresetn`` to aclk. Each is
-registered once in its own domain before it fans out; the registered reset is
+registered once in its own domain before it fans out, and the registered reset is
 called ``rst`` (clk) or ``arst`` (aclk) below. The reset registers run on an
 ungated clock. Every clock gate's enable is ORed with its domain's registered
 reset, so that gated registers see the edges that reset them.
@@ -90,33 +90,18 @@ A reset of aclk alone has the following outcome.
   An access offered in that cycle is accepted in a later cycle.
 * Every configuration register returns to its reset value (IQ correction off,
   loop parameters at their defaults, section 8).
-* clk traffic continues with those values: IQ coefficients take effect as in
-  section 8.3, packet parameters at the next packet start.
+* clk traffic continues with those values. IQ coefficients take effect as in
+  section 8.3, and packet parameters at the next packet start.
 * The status bits are held in clk and are not cleared by aclk's reset.
 
 3 Interfaces
 ============
 
 The ports are listed in the interface description (*Koheru-PTU interface*,
-section 1). Every port is timed against the mean clock arrival at its registers.
-Inputs are driven by BUFx4_ASAP7_75t_R and outputs carry 10 fF.
+section 1). Their timing budgets are given in section 11.2 and their pin sides in
+section 10.5.
 
-The port budgets in func mode are given below. In shift mode every port has 2.0 ns
-of the 10 ns period.
-
-================================  ======  ===========  ===========  ===========
-Ports                             Clock   Edge         Input        Output
-================================  ======  ===========  ===========  ===========
-s_smp\_                           clk     west         300 ps       330 ps
-m_fft\_                           clk     west         330 ps       330 ps
-s_tone\_                          clk     west         330 ps       330 ps
-m_det\_                           clk     east         420 ps       420 ps
-s_axil\_, aresetn                 aclk    south        750 ps       750 ps
-sb\_, rst_n                       clk     south        420 ps       --
-scan\_ (func)                     both    south        420 ps       420 ps
-================================  ======  ===========  ===========  ===========
-
-All streams are AXI4-Stream: a beat moves in a cycle where ``tvalid`` and
+All streams are AXI4-Stream. A beat moves in a cycle where ``tvalid`` and
 ``tready`` are both 1, and a master holds ``tvalid`` and its data until the beat
 moves. Koheru-PTU keeps that rule on its master ports, except across a clk reset.
 
@@ -169,7 +154,7 @@ which rounds to nearest with ties upward (away from zero for an unsigned value)
 and wraps modulo a turn.
 
 Inside a CORDIC iteration the shift ``>>>`` is the arithmetic shift of the
-iteration itself (floor division by a power of two); it narrows no word, since
+iteration itself (floor division by a power of two). It narrows no word, since
 the iteration keeps its width.
 
 4.3 Sine and cosine
@@ -261,7 +246,7 @@ After a clk reset p_0 = 0.
 
 ``sb_pkt_start`` is a one-cycle pulse with ``sb_cfo`` (signed 24 bits, an NCO word
 in 2^-32 turn a sample) and ``sb_nsym`` (unsigned 12 bits, the symbols of the
-packet including its reference symbol; 0 means not known). The first chain-0
+packet including its reference symbol, or 0 when not known). The first chain-0
 beat accepted in the cycle of the pulse or later marks pair K, the packet's
 first input pair. A later pulse before that beat replaces the earlier one.
 
@@ -293,17 +278,42 @@ packet and 0 elsewhere.
 6 Tone buffer and tone lanes
 ============================
 
-6.1 Tone input
---------------
+6.1 Tone interface
+------------------
 
 ``s_tone_`` carries one tone index of both chains a beat: {Q1, I1, Q0, I0} in
 ``tdata`` and {start, pilot, index} in ``tuser``, with ``tlast`` on index 4095.
-A symbol is 4,096 beats in natural order. The start bit counts only on a beat
-with index 0: the symbol that it opens is the packet's reference symbol.
+The rules of the tone interface are the following.
 
-At the FFT's symbol rate (4,096 beats in at least 16,320 cycles) the fill never
-waits for the drain, and with ``m_det_tready`` at 1 the latency rule of section
-6.6 holds. Faster bursts are allowed and are held off by ``s_tone_tready``.
+* Symbols arrive in the FFT's natural order. A symbol is 4,096 beats with the
+  indices 0 to 4095 in turn, and ``tlast`` is on index 4095. Section 6.4 gives
+  the outcome of a beat that breaks this order.
+* The start bit counts only on a beat with index 0, and the symbol that it opens
+  is the packet's reference symbol.
+* At the FFT's symbol rate (4,096 beats in at least 16,320 cycles) the fill never
+  waits for the drain. Faster bursts are allowed and are held off by
+  ``s_tone_tready``.
+* From the cycle in which the last pilot of a tracked symbol is accepted to the
+  cycle in which its first corrected beat is valid on ``m_det_`` takes at most 36
+  cycles, when the drain of the previous symbol has ended and ``m_det_tready`` is
+  1.
+* The tracker pulls in a residual CFO of up to a quarter turn a symbol, about
+  +-18 kHz at L = 4,352, since the residual is taken modulo half a turn
+  (section 7.2). The coarse CFO from the preamble (``sb_cfo``) must be within
+  that range of the true offset.
+
+The worst drain time of a tracked symbol is 8,192 / TONE_LANES cycles rounded
+up, for every lane count. Reads go before writes, so the tail after the last
+pilot (subcarriers -43 to -1 with the pilot set of section 7.1) never stalls the
+drain. The drain times are given below.
+
+==========  =====================
+TONE_LANES  Worst drain (cycles)
+==========  =====================
+1           8,192
+2           4,096
+3           2,731
+==========  =====================
 
 6.2 Storage
 -----------
@@ -317,8 +327,8 @@ its parity in its bank.
 ---------
 
 A symbol drains in the order (k, chain 0), (k, chain 1), (k + 1, chain 0) and so
-on, TONE_LANES entries a cycle, in 8,192 / TONE_LANES cycles rounded up when
-nothing stalls. Any three consecutive entries lie in different SRAMs.
+on, TONE_LANES entries a cycle when nothing stalls (drain times in section 6.1).
+Any three consecutive entries lie in different SRAMs.
 
 The drain of a symbol starts when the drain of the symbol before has ended and
 
@@ -348,7 +358,7 @@ that breaks the rule sets ``STATUS.TONE_ORDER`` and ends the current symbol.
   it has one. Otherwise beats are dropped up to the next beat with index 0.
 
 After a clk reset the block drops beats up to the first beat with index 0, which
-opens a symbol; this sets no status bit.
+opens a symbol. This sets no status bit.
 
 6.5 Tone lanes
 --------------
@@ -364,17 +374,6 @@ its 32 bits of ``tdata`` and {chain, index} in its 13 bits of ``tuser``. The fou
 ``tkeep`` bits of a lane are 1 when it carries an entry. A symbol starts on a
 new beat, and ``tlast`` marks the beat with entry (4095, chain 1). With three
 lanes the last beat of a symbol carries two entries.
-
-6.6 Latency
------------
-
-From the cycle in which the last pilot of a tracked symbol is accepted to the
-cycle in which its first corrected beat is valid on ``m_det_`` takes at most 36
-cycles, when the previous symbol's drain has ended and ``m_det_tready`` is 1.
-
-The worst drain time of a tracked symbol is 8,192 / TONE_LANES cycles rounded up,
-for every lane count: reads go before writes, so the tail after the last pilot
-(subcarriers -43 to -1 with the pilot set of section 7.1) never stalls the drain.
 
 7 Estimation and loop
 =====================
@@ -470,10 +469,6 @@ symbols that can still give an update: it does not wait
   the (w, step) in force at the pulse, and an update of the earlier packet that
   falls due among them is not applied.
 
-The tracker pulls in a residual CFO of up to a quarter turn a symbol, about
-+-18 kHz at L = 4,352, since the residual is taken modulo half a turn. The coarse
-CFO from the preamble (``sb_cfo``) must be within that range of the true offset.
-
 8 Configuration and status
 ==========================
 
@@ -515,27 +510,308 @@ clear. A read accepted after the write's response returns the cleared value.
 9 Units
 =======
 
-The units and their estimated sizes are given below. The estimates are for
-TONE_LANES = 2 and are replaced by counts at the first synthesis.
+9.1 Units and regions
+---------------------
 
-===================  ==========================================================  ===========
+The units and the regions of section 10.2 in which they are placed are given
+below. Only the channels and the register-file region are fenced, and the other
+units are placed near their pins.
+
+===================  ==========================================================  ==========================
 Module               Function                                                    Region
-===================  ==========================================================  ===========
-ptu_smp_in           AXI4-Stream slave, chain check, packet mark                 west, north
-ptu_iqc              two coefficients a chain                                    west, north
-ptu_farrow           cubic Farrow, one datapath for both chains                  west, north
-ptu_nco              phase, sine and cosine, complex multiply                    west, north
-ptu_fft_out          skid buffer, ``m_fft_``                                     west
-ptu_loop             update queue, second-order loops, hold                      west
-ptu_tone_buf         ``s_tone_``, order check, fill, drain, write queues         west, channels
-ptu_sram_2048x39     fakeram7_2048x39 with input and output registers (x8)       channels
-ptu_estimator        pilot stream to estimate and update                         south-west
-ptu_cordic_vec       vectoring CORDIC, both chains, two iterations a cycle       south-west
-ptu_pilot_rf         128 x 16 flops, W0, W1, R0, R1                              south-west
-ptu_lsq              sums, fit and estimate                                      south-west
-ptu_sincos           rotation CORDIC, two iterations a cycle                     shared
-ptu_tone_lane        phase, sine and cosine, complex multiply (x TONE_LANES)     east
-ptu_det_out          ``m_det_`` formatting, skid buffer                          east
-ptu_csr              AXI4-Lite slave, registers, status                          south
+===================  ==========================================================  ==========================
+ptu_smp_in           AXI4-Stream slave, chain check, packet mark                 west strip, north
+ptu_iqc              two coefficients a chain                                    west strip, north
+ptu_farrow           cubic Farrow, one datapath for both chains                  west strip, north
+ptu_nco              phase, sine and cosine, complex multiply                    west strip, north
+ptu_fft_out          skid buffer, ``m_fft_``                                     west strip
+ptu_loop             update queue, second-order loops, hold                      west strip
+ptu_tone_buf         ``s_tone_``, order check, fill, drain, write queues         west strip, channels
+ptu_sram_2048x39     fakeram7_2048x39 with input and output registers (x8)       macro row, channels
+ptu_estimator        pilot stream to estimate and update                         south band, west
+ptu_cordic_vec       vectoring CORDIC, both chains, two iterations a cycle       south band, west
+ptu_pilot_rf         128 x 16 flops, W0, W1, R0, R1                              register-file region
+ptu_lsq              sums, fit and estimate                                      south band, west
+ptu_sincos           rotation CORDIC, two iterations a cycle                     in ptu_nco and each lane
+ptu_tone_lane        phase, sine and cosine, complex multiply (x TONE_LANES)     east strip
+ptu_det_out          ``m_det_`` formatting, skid buffer                          east strip
+ptu_csr              AXI4-Lite slave, registers, status                          south band, east
 ptu_clock_gate       ICG wrapper                                                 --
-===================  ==========================================================  ===========
+===================  ==========================================================  ==========================
+
+9.2 Lane count
+--------------
+
+TONE_LANES is 1. The lane count is the one whose placed cell count comes nearest
+the planned 52,000 cells. Each lane costs about 11,000 placed cells, and the
+trial placements gave 93,454 cells with one lane and 104,829 with two, so three
+lanes would give about 116,000 (*Trial netlist: placement and lane count*,
+section 2). With one lane the drain of a tracked symbol still fits inside an FFT
+symbol (section 6.1). The one-lane block is about 1.8 times the planned size and
+within the cell budget of section 11.1.
+
+10 Floorplan
+============
+
+10.1 Outline
+------------
+
+The core is sized from the synthesized cell area, grown by a factor of 1.3 for
+scan, the clock tree and hold buffers, plus the area of the eight SRAMs, at 54%
+utilization and an aspect ratio of 1.5 (width over height). The sized core is then
+put on the placement grid. The figures of the one-lane synthesis are given below.
+
+========================  ======================  ===================================================
+Quantity                  Value                   Derivation
+========================  ======================  ===================================================
+Synthesized cell area     12,191.1 um²            one-lane synthesis
+SRAM area                 27,095.8 um²            8 x 20.33 x 166.6 um
+Core area                 79,526.5 um²            (1.3 x 12,191.1 + 27,095.8) / 0.54
+Core as sized             345.4 x 230.3 um        aspect ratio 1.5
+Core on the grid          345.492 x 230.310 um    6,398 sites of 0.054 um, 853 rows of 0.27 um
+Die                       348.732 x 232.470 um    margins of 1.62 um east and west, 1.08 um north and
+                                                  south
+========================  ======================  ===================================================
+
+The outline is kept until a routed cell area is known, and is then derived again
+from that area. Coordinates in this section are given from the south-west corner
+of the core.
+
+10.2 Regions
+------------
+
+The SRAMs stand in one row against the north core edge, between a west strip and
+an east strip. The core is divided into the regions below.
+
+====================  =============================================  =====================================================
+Region                Extent (um)                                    Contents
+====================  =============================================  =====================================================
+West strip            x 0 to 75, full height                         time-domain path, tone buffer control, register file
+Macro row             x 75 to 283.64, y 63.67 to 230.27              eight SRAMs in four pairs, four channels
+South band            x 75 to 283.64, y 0 to 63.67                   estimator, configuration registers
+East strip            x 283.64 to 345.49, full height                tone lane, detector output
+====================  =============================================  =====================================================
+
+The sizes follow from the macro row. A pair is two macros of 20.33 um and a
+channel of 10 um, 50.66 um in all. Four pairs and three gaps of 2 um make the row
+4 x 50.66 + 3 x 2 = 208.64 um wide, so it runs from 75 um to 283.64 um. The east
+strip is then 345.49 - 283.64 = 61.85 um wide, above its minimum of 37 um. The
+macros are 166.6 um tall and stand flush with the north core edge. Their base is
+put on the 0.048 um pitch of the macro pins, which brings the pins onto M4
+tracks, and this leaves a south band 63.67 um tall under the row.
+
+Each macro has a halo of 1.0 um to the east and west and 1.08 um (four rows) to
+the north and south. The halos fill the 2 um gaps between pairs.
+
+10.3 Macro row
+--------------
+
+Each pair holds both chains of one bank and parity. A fill beat writes both
+chains' words of one tone index at one address, and a drain reads (k, chain 0)
+and (k, chain 1) at one address, so the two macros that share an address face one
+channel and its wrappers. The macro pins lie on one long edge, so the chain-0
+macro of each pair is mirrored to turn its pins east into the channel. The pairs
+are placed from west to east as below (instances under ``u_tone_buf``).
+
+====  =================  =====================================  ==============================
+Pair  Bank, parity       West macro (chain 0, mirrored)         East macro (chain 1)
+====  =================  =====================================  ==============================
+1     bank 0, parity 0   ``u_sram_b0_c0_p0``                    ``u_sram_b0_c1_p0``
+2     bank 0, parity 1   ``u_sram_b0_c0_p1``                    ``u_sram_b0_c1_p1``
+3     bank 1, parity 0   ``u_sram_b1_c0_p0``                    ``u_sram_b1_c1_p0``
+4     bank 1, parity 1   ``u_sram_b1_c0_p1``                    ``u_sram_b1_c1_p1``
+====  =================  =====================================  ==============================
+
+A channel is 10 um wide between the macros and 8 um wide between their halos,
+along the full height of the row. It holds the input and output registers of the
+two SRAM wrappers that serve its macros and the repeaters of nets that cross the
+row. The wrapper registers are held in the channel by an inclusive region, so
+that repair buffers can still be placed there.
+
+10.4 Register-file region
+-------------------------
+
+The pilot register file (``u_estimator.u_pilot_rf``), with the operand registers
+behind its read ports, is held in one exclusive square region so that its 128-way
+read trees stay short. The region is sized for the register file's area after the
+scan swap at 60% density. At one lane that area is 1,315.8 um² in 8,034 cells,
+which gives a side of sqrt(1,315.8 / 0.60) = 46.83 um. The region's south-west
+corner is at (25, 30) um, inside the west strip.
+
+10.5 Pins
+---------
+
+The pins are placed as below. Pins on the west and east edges are on M4, and pins
+on the south edge on M5. No pin is on the north edge.
+
+===========  =======================================  ==============================================================
+Edge         Ports, in order                          Placement
+===========  =======================================  ==============================================================
+West         ``s_smp_``, ``m_fft_``, ``s_tone_``      north to south, each group over a length of the edge in
+                                                      proportion to its pin count, 4 um clear of each corner
+East         ``m_det_``                               centred, at a pitch of 0.5 um
+South        ``s_axil_``, ``aresetn``, ``sb_``,       from the middle of the edge eastwards, in proportion to the
+             ``rst_n``, ``scan_``                     pin counts, ending 16 um from the south-east corner
+South-east   ``clk``, ``aclk``                        ``clk`` 8 um from the east die edge, ``aclk`` 1 um west of it
+===========  =======================================  ==============================================================
+
+10.6 Routing layers
+-------------------
+
+Signals are routed on M2 to M7 and clock nets on M4 to M7. M1 and M2 carry the
+cell rails, and M8 and M9 carry the power grid alone (section 11.4).
+
+11 Clocking, power and timing
+=============================
+
+11.1 Timing conditions
+----------------------
+
+Setup is checked at the SS corner, and hold at the SS and FF corners, in both
+modes. The clock periods are those of section 2.1, and the other conditions are
+given below.
+
+======================  ==============================================================
+Condition               Value
+======================  ==============================================================
+Setup uncertainty       25 ps
+Hold uncertainty        8 ps
+On-chip variation       5% early and late, on cell and net delays
+SRAM derate             10% early and late, on the SRAM's own delays
+Input driver            BUFx4_ASAP7_75t_R
+Output load             10 fF
+SLVT share              at most 32% of the standard cells
+Placed cells            at most 104,000
+======================  ==============================================================
+
+The kit's Liberty of fakeram7_2048x39 is for the typical corner alone (0.7 V,
+25 °C), so the SRAM instances carry a 10% derate instead of 5%. Every figure that
+rests on that Liberty is an estimate, which covers the timing of paths to and from
+the SRAM pins and the power of the SRAMs.
+
+11.2 Port budgets
+-----------------
+
+A port budget is the delay outside the block, taken from the mean clock arrival
+at the registers of the port's clock. Every minimum delay is 0. The budgets in
+func mode are given below. In shift mode every port has 2.0 ns of the 10 ns
+period.
+
+================================  ======  ===========  ===========
+Ports                             Clock   Input        Output
+================================  ======  ===========  ===========
+s_smp\_                           clk     300 ps       330 ps
+m_fft\_                           clk     330 ps       330 ps
+s_tone\_                          clk     330 ps       330 ps
+m_det\_                           clk     420 ps       420 ps
+s_axil\_, aresetn                 aclk    750 ps       750 ps
+sb\_, rst_n                       clk     420 ps       --
+scan\_ (func)                     clk     420 ps       420 ps
+================================  ======  ===========  ===========
+
+11.3 Clock tree
+---------------
+
+Both trees start from their pins at the south-east corner (section 10.5). The
+clock pins of the SRAMs are sinks of clk's register tree and are balanced with
+the registers, with no tree of their own. The registers of clk's ports form one
+skew group, spread at most 40 ps, so that every port register stays close to the
+mean arrival that the port budgets are taken from. aclk's tree is balanced to
+clk's, because paths between the clocks are timed as single-cycle paths of clk
+with no exception.
+
+The flow so far ends at detailed placement with ideal clocks, so no tree has yet
+been built to this plan.
+
+11.4 Power grid
+---------------
+
+The grid runs from rails on M1 and M2 to straps on M9, which carry the VDD and
+VSS pins. Its layers are given below, with widths, spacings between the VDD and
+VSS straps of a pair, and pitches in um.
+
+=====  ===============  ======  =======  =====  ===================================
+Layer  Direction        Width   Spacing  Pitch  Extent
+=====  ===============  ======  =======  =====  ===================================
+M1     along the rows   0.018   --       --     every row
+M2     along the rows   0.018   --       --     every row
+M5     vertical         0.12    0.072    5.4    whole core
+M6     horizontal       0.288   0.096    5.4    below the macro row
+M6     horizontal       0.288   0.096    21.6   whole core
+M7     vertical         0.544   0.544    21.6   whole core
+M8     horizontal       1.6     1.0      21.6   whole core
+M9     vertical         1.6     1.0      21.6   whole core, supply pins
+=====  ===============  ======  =======  =====  ===================================
+
+M6 is dense below the macro row and sparse over it, because the fill and read
+data cross the row on M6. The sparse pitch is four times the dense one, so the
+sparse straps below the row fall on dense ones. Over each SRAM the M5 straps
+connect to the macro's own M4 rails. The via arrays from M6 to M8 are given a cut
+pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, because the
+kit's default arrays on these layers break the cut spacing rule.
+
+The static IR drop must stay within 3% of the supply on each rail, with 3 mW
+assumed for each SRAM.
+
+12 Known limits
+===============
+
+12.1 Resampler floor
+--------------------
+
+The cubic Farrow resampler of section 5.3, which the requirements prescribe,
+leaves an EVM floor of about -14 dB on a 320 MHz signal sampled at 480 Msps. The
+band edge sits at a third of the input rate, where the cubic interpolator loses
+up to 3 dB at mu = 0.5. In the reference model's run of the generated cases the
+EVM after correction of the 6-symbol cases is -13.2 to -14.5 dB, and the floor
+stays with the white noise and the phase noise removed (*Koheru-PTU reference
+model*, section 4).
+
+12.2 NCO limit at -40 ppm
+-------------------------
+
+The reset value of NCO_LIMIT is exactly 40 ppm of a 6 GHz carrier. At an offset
+of -40 ppm the exact NCO word is 129 LSB beyond it, because the offset is measured
+against the received sample rate, so the loop stays at the limit. The 129 LSB
+left over are about 0.05° a symbol, and the tone-side estimate takes them up.
+
+12.3 Register-file bit 15
+-------------------------
+
+Bit 15 of a register-file entry never changes a residual, since r_c keeps bits 14
+to 0 of d_c (section 7.2) and the reference enters d_c by subtraction modulo
+2^16. The 128 flops that hold it have no effect on any output.
+
+12.4 IQ coefficient change
+--------------------------
+
+A write of IQ0 or IQ1 takes effect on a sample pair that is not defined
+(section 8.3). The Farrow outputs whose four taps straddle that pair mix old and
+new corrections, and the two chains change at different pairs because they are
+written separately.
+
+12.5 UPDATE_DELAY of 0
+----------------------
+
+UPDATE_DELAY is stored as written, so 0 is kept and is not raised to 1. The loop
+then expects the update of symbol n at output n · L of the packet, the first
+output of symbol n itself, before any of that symbol's samples have left for the
+FFT. That update cannot arrive, so output L waits as in section 7.3.
+``m_fft_tvalid`` stays 0, ``STATUS.LATE_ESTIMATE`` is set, and ``s_smp_tready``
+falls to 0 once the sample history is full. The wait ends only at the next pulse of ``sb_pkt_start``, which
+discards the packet's remaining updates, or at a clk reset. With ``sb_nsym`` = 1
+no update is awaited, and nothing waits.
+
+12.6 Preset window
+------------------
+
+The preset of section 7.3 reads SFO_RATIO when its computation starts. That is
+the second clk edge after the one that accepts the chain-0 beat of pair K, or
+later while an update of the earlier packet is being computed. The preset reads
+NCO_LIMIT four clk edges after that, to clamp w_pre, and the loop latches
+NCO_LIMIT again, with the other packet parameters, when output 0 of the packet
+is formed. A write of SFO_RATIO accepted between the start of the preset and the
+forming of output 0 is not used for the packet. A write of NCO_LIMIT accepted
+in the same window can leave w_pre clamped by the old limit while the integrators
+and w are clamped by the new one. Software therefore writes NCO_LIMIT and
+SFO_RATIO between packets.

@@ -1,0 +1,126 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst -- failing cases found in the plan and their cover
+.. ----------------------------------------------------------------------------
+
+=============
+Design review
+=============
+
+The failing cases below were found by working concrete cases through the plan
+before design work. A second set came later from a reading of the plan against
+the requirements, with nothing run. Each case is listed with its severity, the
+fix now in the *Koheru-PTU block specification*, whose section numbers are given
+in brackets, and the run that covers it. Testbench runs are named by their
+plusarg (``+test=NAME``), and flow runs by their record in ``runs/``. Section 3
+gives the outcome of each cover as it stands.
+
+1 First set
+===========
+
+The cases of the first set are given below.
+
+====  ==========================================================  ========  ==========================================================  ===============================
+Case  Failing case                                                Severity  Fix                                                         Cover
+====  ==========================================================  ========  ==========================================================  ===============================
+R1    Three lanes with reads winning a collision starve the fill  serious   Superseded by S4. Reads win, and writes wait in a queue     fill_stress
+      for about 2,700 cycles a symbol.                                      of eight for each SRAM, so s_tone_tready stays high in
+                                                                            the tail.
+R2    The slope used the unsigned tone index, so at +40 ppm the   serious   Every slope product uses the signed subcarrier m, and only  workload, minus40, model tests
+      fitted slope had the wrong sign.                                      SRAM addressing uses the index (4.1).
+R3    No pull-in for a carrier offset of 3.3 to 3.9 turns a       serious   sb_cfo presets the NCO word and the Farrow step, the loop   workload, minus40, exit3
+      symbol.                                                               saturates at 40 ppm, and the pull-in range is stated
+                                                                            (6.1).
+R4    One estimate served every symbol, so a stalled drain took   serious   One estimate for each bank, latched at the fit (6.5).       fill_stress, minus40
+      the next symbol's estimate.
+R5    A fixed update count ignored the FFT's latency.             moderate  Update n is in force from symbol n + D, and a late update   late, workload
+                                                                            holds m_fft_tvalid and sets LATE_ESTIMATE (7.3).
+R6    Synchronous resets missed registers behind closed clock     serious   Each gate's enable is ORed with the registered reset        clk_reset, four-state check
+      gates.                                                                (2.3).
+R7    One-cycle clk events were lost at the aclk status           moderate  Status held in clk and read by aclk as levels (8.4).        status_race
+      register.
+R8    The packet start was not aligned with the tone stream.      serious   A start mark travels through the FFT, and recovery waits    restart, clk_reset
+                                                                            for an index 0 beat (5.4, 6.4).
+R9    The register file did not fit a 35 x 35 um region.          serious   A square region sized at 60% density (10.4).                placement run, RF port report
+R10   Four CORDIC iterations a cycle cannot close.                serious   Two iterations a cycle, with a latency budget of 36         placed timing, workload latency
+                                                                            cycles (6.1).
+R11   An 80 ps skew tree left the east port registers 49 ps       moderate  clk's port registers form one skew group, spread at most    clock report (after the tree)
+      early against the 42 ps port-register bar.                            40 ps (11.3).
+R12   The outline and lane count were sized from pre-scan area.   moderate  Outline from synthesized area x 1.3 until the first routed  trial placement run
+                                                                            area, and TONE_LANES from the placed count (9.2, 10.1).
+====  ==========================================================  ========  ==========================================================  ===============================
+
+2 Second set
+============
+
+The cases of the second set are given below.
+
+====  ==========================================================  ========  ==========================================================  ===============================
+Case  Failing case                                                Severity  Fix                                                         Cover
+====  ==========================================================  ========  ==========================================================  ===============================
+S1    After an order error the FFT-bound stream waited forever    serious   An order error freezes the loop for the rest of the         tone_order
+      for an update that a dropped symbol never gives.                      packet, sb_nsym bounds the awaited updates, and a packet
+                                                                            start ends any wait (7.3).
+S2    An error in a symbol's tail after its drain started left    serious   The drain finishes the symbol with zeros for the missing    tone_order
+      the drain waiting for the fill for good.                              tones and tlast, and releases the bank (6.4).
+S3    The first symbol after a reset was always dropped, with     serious   Recovery accepts any beat with index 0 as a symbol start,   tone_order, clk_reset
+      its start mark.                                                       the offending beat included (6.4).
+S4    Write priority stalled the drain in the tail, so two lanes  serious   Reads go first and writes wait in an eight-entry queue for  fill_stress, workload
+      took about 4,134 cycles and three lanes broke the latency.            each SRAM. A tone counts as written when both words are
+                                                                            in (6.3).
+S5    A clear lasting two clk cycles erased a set in its first    moderate  The clear crosses as a toggle and acts in one clk cycle     status_race
+      cycle.                                                                (8.4).
+S6    The packet start was not tied to a sample, and a start bit  serious   The mark rides on the first chain-0 beat accepted at or     restart, workload
+      raised while tvalid waited broke AXI4-Stream.                         after the pulse, and the Farrow restarts at that pair. The
+                                                                            start bit is set on output 0 when it is formed (5.4, 5.6).
+====  ==========================================================  ========  ==========================================================  ===============================
+
+3 Outcomes
+==========
+
+The outcomes rest on the runs below. The testbench and the four-state check ran
+on the RTL of commit 95ef3f0 with TONE_LANES = 1, and the trial placements are
+those of their record.
+
+==========================  ==========================================  ==============================================
+Run                         Command or record                           Result
+==========================  ==========================================  ==============================================
+testbench                   ``python3 tb/run_bench.py``                 11 runs passed, 0 failed, with a tone latency of
+                                                                        33 cycles, a drain of 8,192 cycles and 800
+                                                                        sample beats a 1,000 cycles
+four-state reset check      ``make four-state``                         passed, 16 outputs known over 400 cycles
+model tests                 ``python3 -m pytest tests/test_model.py``   78 passed
+trial-2lanes, trial-1lane   *Trial netlist: placement and lane count*   synthesis to detailed placement, ideal clocks
+==========================  ==========================================  ==============================================
+
+The outcome of each case is given below. A case is passing when every run of its
+cover was made at the block's lane count and passed, and open when a run of its
+cover is missing or failing.
+
+====  ========  ====================================================================================
+Case  Outcome   Runs and remarks
+====  ========  ====================================================================================
+R1    passing   fill_stress passes at one lane. Three lanes, the lane count of the case, have not
+                been run.
+R2    passing   workload, minus40 and the model tests pass.
+R3    passing   workload, minus40 and exit3 pass.
+R4    passing   fill_stress and minus40 pass.
+R5    passing   late and workload pass. In late the FFT-bound stream holds before packet outputs
+                2 L to 5 L, four holds of 16,796 to 17,882 cycles.
+R6    passing   clk_reset and the four-state reset check pass.
+R7    passing   status_race passes.
+R8    passing   restart and clk_reset pass.
+R9    passing   trial-1lane meets the register-file ports after placement with ideal clocks, the
+                lowest slack being +57.6 ps on read port R1. Timing after the clock tree and routing
+                has not been run.
+R10   open      The workload latency passes at 33 cycles. Placed timing does not, since trial-1lane
+                missed setup by 127.8 ps. The CORDIC stages are not among its worst groups.
+R11   open      No clock tree has been built, so no clock report exists.
+R12   open      The lane count was set from trial-2lanes and trial-1lane. The outline has been
+                derived again from the one-lane synthesis, and no placement with it is recorded.
+S1    passing   tone_order passes.
+S2    passing   tone_order passes.
+S3    passing   tone_order and clk_reset pass.
+S4    passing   fill_stress and workload pass at one lane. Two and three lanes have not been run.
+S5    passing   status_race passes.
+S6    passing   restart and workload pass.
+====  ========  ====================================================================================
