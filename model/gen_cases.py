@@ -77,6 +77,7 @@ CASES = {
     "plus40_6sym":  dict(ppm=40.0,  nsym=6, delay=3, pair=17, coarse_hz=-3000.0, seed=6401),
     "minus40_6sym": dict(ppm=-40.0, nsym=6, delay=3, pair=29, coarse_hz=2500.0,  seed=6402),
     "late_6sym":    dict(ppm=40.0,  nsym=6, delay=1, pair=17, coarse_hz=-3000.0, seed=6401),
+    "late_7sym":    dict(ppm=-40.0, nsym=7, delay=1, pair=23, coarse_hz=2500.0,  seed=7402),
 }
 
 

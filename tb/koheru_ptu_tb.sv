@@ -58,6 +58,7 @@ module koheru_ptu_tb;
     localparam logic [1:0] MARK_NONE       = 2'd0;
     localparam logic [1:0] MARK_LAST_PILOT = 2'd1;
     localparam logic [1:0] MARK_TAIL       = 2'd2;
+    localparam logic [1:0] MARK_PROBE      = 2'd3;
 
     typedef struct packed {
         logic [90:0] beat;
@@ -505,6 +506,8 @@ module koheru_ptu_tb;
     bit       tone_no_wait                  = 0;
     bit       tail_no_wait                  = 0;
     longint   last_pilot_edge [MAX_SYMBOLS] = '{default: 0};
+    longint   probe_edge                    = 0;
+    int       probe_refused                 = 0;
 
     // detector sink
     logic [44:0] det_q[$];
@@ -673,6 +676,8 @@ module koheru_ptu_tb;
             fail("s_tone_tready was 0 for a tone offered at the FFT rate");
         if (tail_no_wait && !stream_hold && s_tone_tvalid && s_tone_tready !== 1'b1 && tone_cur.mark == MARK_TAIL)
             fail($sformatf("s_tone_tready fell in the tail of a tracked symbol (index %0d)", tone_cur.beat[87:76]));
+        if (!stream_hold && s_tone_tvalid && s_tone_tready !== 1'b1 && tone_cur.mark == MARK_PROBE)
+            probe_refused++;
         if (handshake) begin
             last_progress  = cycle;
             tone_last_edge = cycle;
@@ -681,6 +686,8 @@ module koheru_ptu_tb;
             tone_accepted++;
             if (tone_cur.mark == MARK_LAST_PILOT && tone_cur.sym >= 0 && tone_cur.sym < MAX_SYMBOLS)
                 last_pilot_edge[tone_cur.sym] = cycle;
+            if (tone_cur.mark == MARK_PROBE)
+                probe_edge = cycle;
             tone_busy = 1'b0;
         end
         if (stream_hold) begin
@@ -1339,21 +1346,28 @@ module koheru_ptu_tb;
     endtask
 
     task automatic run_late();
-        load_case(0, "late_6sym");
+        load_case(0, "late_7sym");
         configure(0);
         watch_holds(0);
         start_case(0, 4);
-        wait_traffic("late_6sym");
+        wait_traffic("late_7sym");
         note($sformatf("%0d m_fft_tvalid gaps of %0d cycles or more, longest %0d", gaps, GAP_CYCLES, gap_longest));
         if (gaps == 0)
             fail("no m_fft_tvalid gap from a late-estimate hold");
-        expect_status(LATE_ESTIMATE, "after late_6sym");
+        expect_status(LATE_ESTIMATE, "after late_7sym");
     endtask
 
     task automatic run_clk_reset();
         load_case(0, "plus40_3sym");
         configure(0);
         start_case(0, 4);
+
+        // rst_n low on a single edge while samples flow
+        wait_until_fft(2000);
+        replay_slot  = 0;
+        replay_stray = case_tone(0, 0, 2000);
+        clk_reset(2);
+        note("rst_n low on one edge after 2,000 FFT beats, case replayed");
 
         // symbol 0 half sent
         while (tone_accepted < 2000)
@@ -1659,7 +1673,8 @@ module koheru_ptu_tb;
     // ------------------------------------------------------------------------
 
     task automatic run_fill_stress();
-        int drain_limit;
+        int     drain_limit;
+        longint offset [2];
 
         load_case(0, "plus40_6sym");
         configure(0);
@@ -1692,6 +1707,54 @@ module koheru_ptu_tb;
         if (!det_stalled[3])
             fail("symbol 3 was not stalled across the fit of symbol 4");
         expect_status(0, "after the fill stress");
+
+        // the same wait for a bank in bank 0 and in bank 1
+        clk_reset(8);
+        bank_wait(0, offset[0]);
+        bank_wait(1, offset[1]);
+        if (offset[0] != offset[1])
+            fail($sformatf("a symbol waiting for bank 0 was accepted %0d cycles before the next drain, for bank 1 %0d",
+                           offset[0], offset[1]));
+        expect_status(0, "after the bank waits");
+    endtask
+
+    // uncorrected symbol of random tones, one beat a cycle
+    task automatic queue_random_symbol(input logic [1:0] first_mark);
+        logic [90:0] beat;
+        for (int k = 0; k < TONES; k++) begin
+            beat[75:0]  = {seq_random(), seq_random(), seq_random()};
+            beat[87:76] = 12'(k);
+            beat[89:88] = 2'b00;
+            beat[90]    = (k == TONES - 1);
+            push_tone(beat, -1, 0, 1, 0, -1, -1, k == 0 ? first_mark : MARK_NONE);
+            expect_uncorrected(beat);
+        end
+    endtask
+
+    // Symbols go into banks b, ~b and b while m_det_tready is 0, so the third
+    // one must wait for the first one's drain, which ends as the second one's
+    // starts. The offset runs from the third symbol's first handshake to the
+    // second symbol's first detector beat.
+    task automatic bank_wait(input int bank, output longint offset);
+        int first = det_started;
+
+        det_ready_mode = 2;
+        probe_edge     = 0;
+        probe_refused  = 0;
+        queue_random_symbol(MARK_NONE);
+        queue_random_symbol(MARK_NONE);
+        queue_random_symbol(MARK_PROBE);
+        while (probe_refused < 32 && probe_edge == 0)
+            sync();
+        if (probe_edge != 0)
+            fail($sformatf("bank %0d was taken by a new symbol before its drain had ended", bank));
+        det_ready_mode = 0;
+        while (probe_edge == 0 || det_started < first + 2)
+            sync();
+        offset = det_first_valid[first + 1] - probe_edge;
+        wait_traffic($sformatf("three symbols from bank %0d", bank));
+        note($sformatf("symbol waiting for bank %0d accepted %0d cycles before the next drain reached m_det_",
+                       bank, offset));
     endtask
 
     // ------------------------------------------------------------------------
@@ -1703,6 +1766,7 @@ module koheru_ptu_tb;
         logic [31:0] pattern;
         logic [11:0] unmapped [8] = '{12'h00C, 12'h018, 12'h01C, 12'h04C, 12'h050, 12'h100, 12'h410, 12'hFFC};
         logic [31:0] old_value;
+        logic [31:0] final_value [NREGS];
         longint      read_edge;
 
         // reset values
@@ -1781,6 +1845,46 @@ module koheru_ptu_tb;
         for (int r = 0; r < NREGS; r++)
             if (r != 0 && r != 6 && r != 7)
                 expect_reg(RW_ADDR[r], 32'h5A3C_691E & RW_MASK[r], "after the unmapped writes");
+
+        // half-offered writes
+        // Each register is read while its address and other data sit on the
+        // idle buses, while its write address waits for the data and while
+        // the data waits for the address. Nothing may change before both meet.
+        for (int r = 0; r < NREGS; r++) begin
+            axi_read(RW_ADDR[r], old_value);
+            pattern = ~old_value;
+
+            axi_drive_point();
+            s_axil_awaddr = RW_ADDR[r];
+            s_axil_wdata  = pattern;
+            s_axil_wstrb  = 4'hF;
+            repeat (8) axi_drive_point();
+            expect_reg(RW_ADDR[r], old_value, "with its address and data idle on the buses");
+
+            fork
+                axi_write_full(RW_ADDR[r], old_value ^ 32'h0F0F_0F0F, 4'hF, 0, 24, 0, 0);
+                begin
+                    repeat (4) axi_drive_point();
+                    expect_reg(RW_ADDR[r], old_value, "while the write address waits for its data");
+                end
+            join
+            old_value = (old_value ^ 32'h0F0F_0F0F) & RW_MASK[r];
+            expect_reg(RW_ADDR[r], old_value, "after the write address waited");
+
+            axi_drive_point();
+            s_axil_awaddr = RW_ADDR[r];
+            fork
+                axi_write_full(RW_ADDR[r], pattern, 4'hF, 24, 0, 0, 0);
+                begin
+                    repeat (4) axi_drive_point();
+                    expect_reg(RW_ADDR[r], old_value, "while the write data waits for its address");
+                end
+            join
+            final_value[r] = pattern & RW_MASK[r];
+            expect_reg(RW_ADDR[r], final_value[r], "after the write data waited");
+        end
+        for (int r = 0; r < NREGS; r++)
+            expect_reg(RW_ADDR[r], final_value[r], "after the half-offered writes");
     endtask
 
     // ------------------------------------------------------------------------
@@ -1798,11 +1902,13 @@ module koheru_ptu_tb;
         sincos(16'd0, lane_cos, lane_sin);
 
         case (test_name)
-            "workload", "minus40", "fill_stress":                   max_cycles = 200000;
-            "exit3", "late", "clk_reset", "tone_order", "restart": max_cycles = 260000;
+            "workload", "minus40":                                  max_cycles = 200000;
+            "exit3", "clk_reset", "tone_order", "restart",
+            "fill_stress":                                          max_cycles = 260000;
+            "late":                                                 max_cycles = 300000;
             "status_race":                                          max_cycles = 120000;
             "aclk_reset":                                           max_cycles = 120000;
-            "axi":                                                  max_cycles = 20000;
+            "axi":                                                  max_cycles = 40000;
             default: abort($sformatf("unknown run %s", test_name));
         endcase
 
