@@ -188,7 +188,6 @@ module ptu_tone_buf #(
     logic stage_tracked;
     logic stage_close;
     logic stage_error_end;
-    logic stage_pilot;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -210,9 +209,24 @@ module ptu_tone_buf #(
             pilot_data      <= s_tone_tdata;
             pilot_number    <= opens ? 6'd0 : pilot_count[5:0];
             pilot_reference <= reference_now;
-            stage_pilot     <= beat_pilot;
             stage_start     <= beat_start;
             stage_tracked   <= tracked_now;
+        end
+    end
+
+    // Each bank's queues load the beat from a copy of their own, taken in
+    // every cycle, so that neither a shared driver nor the port's accept has
+    // to cross the die. The copies are read only with stage_store, in the
+    // cycle after the beat was accepted.
+    logic [75:0] bank_data  [2];
+    logic [1:0]  bank_pilot;
+    logic [1:0]  bank_parity;
+
+    always_ff @(posedge clk) begin
+        for (int bank = 0; bank < 2; bank++) begin
+            bank_data[bank]   <= s_tone_tdata;
+            bank_pilot[bank]  <= beat_pilot;
+            bank_parity[bank] <= beat_index[0];
         end
     end
 
@@ -389,6 +403,15 @@ module ptu_tone_buf #(
     logic [38:0] sram_write_data [8];
     logic [38:0] sram_read_data [8];
 
+    // queue restarts
+    logic [1:0]  bank_restart;
+
+    always_comb begin
+        for (int bank = 0; bank < 2; bank++) begin
+            bank_restart[bank] = (stage_open & (new_bank == 1'(bank))) | (discard & (current_bank == 1'(bank)));
+        end
+    end
+
     logic [7:0]  queue_pending;
     logic [7:0]  queue_full_next;
     logic [38:0] queue_head [8];
@@ -405,10 +428,9 @@ module ptu_tone_buf #(
         logic [38:0] push_data;
         logic        pop;
 
-        assign restart   = (stage_open & (new_bank == SRAM_BANK))
-                           | (discard & (current_bank == SRAM_BANK));
-        assign push      = stage_store & (store_bank == SRAM_BANK) & (pilot_index[0] == SRAM_PARITY);
-        assign push_data = {stage_pilot, pilot_data[CHAIN_OFFSET +: 38]};
+        assign restart   = bank_restart[SRAM_BANK];
+        assign push      = stage_store & (store_bank == SRAM_BANK) & (bank_parity[SRAM_BANK] == SRAM_PARITY);
+        assign push_data = {bank_pilot[SRAM_BANK], bank_data[SRAM_BANK][CHAIN_OFFSET +: 38]};
         assign pop       = queue_pending[sram] & ~sram_read[sram];
 
         ptu_tone_queue u_queue (
@@ -515,6 +537,11 @@ module ptu_tone_buf #(
     // written tones
     // Tone k counts as written once both chains' words of its parity are in
     // their SRAMs. The frontier is the count of tones written from index 0 on.
+    // The smaller count of each parity is registered before the compare, so
+    // that the wires from the queues and the compare take a cycle each and
+    // the frontier trails the queues by two cycles. A restart clears both
+    // steps, or the old symbol's counts would pass through them.
+    logic [11:0] parity_written [2][2];
     logic [12:0] frontier [2];
     logic [12:0] frontier_next [2];
 
@@ -522,12 +549,25 @@ module ptu_tone_buf #(
         smaller = (left < right) ? left : right;
     endfunction
 
+    always_ff @(posedge clk) begin
+        for (int bank = 0; bank < 2; bank++) begin
+            for (int parity = 0; parity < 2; parity++) begin
+                if (rst | bank_restart[bank]) begin
+                    parity_written[bank][parity] <= 12'd0;
+                end else begin
+                    parity_written[bank][parity] <= smaller(queue_written[4*bank+parity],
+                                                            queue_written[4*bank+2+parity]);
+                end
+            end
+        end
+    end
+
     always_comb begin
         for (int bank = 0; bank < 2; bank++) begin
             logic [12:0] even_limit;
             logic [12:0] odd_limit;
-            even_limit          = {smaller(queue_written[4*bank], queue_written[4*bank+2]), 1'b0};
-            odd_limit           = {smaller(queue_written[4*bank+1], queue_written[4*bank+3]), 1'b1};
+            even_limit          = {parity_written[bank][0], 1'b0};
+            odd_limit           = {parity_written[bank][1], 1'b1};
             frontier_next[bank] = (even_limit < odd_limit) ? even_limit : odd_limit;
         end
     end
@@ -644,21 +684,39 @@ module ptu_tone_buf #(
     end
 
     // SRAM reads
+    // The decode runs on the stage before the read and is registered in one
+    // copy for each SRAM, so that no single flight register drives all eight
+    // SRAMs and their queues.
+    logic [7:0]  read_next;
+    logic [10:0] read_address_next [8];
+
     always_comb begin
-        sram_read = 8'd0;
+        read_next = 8'd0;
         for (int sram = 0; sram < 8; sram++) begin
-            sram_read_address[sram] = 11'd0;
+            read_address_next[sram] = 11'd0;
         end
         for (int lane = 0; lane < TONE_LANES; lane++) begin
             logic [13:0] entry;
             logic [2:0]  target;
-            entry  = 14'(flight[READ_STAGE].entry) + 14'(lane);
-            target = {flight[READ_STAGE].bank, entry[0], entry[1]};
-            if (flight_valid[READ_STAGE] & ~entry[13] & ~flight[READ_STAGE].zero[lane]) begin
-                sram_read[target]         = 1'b1;
-                sram_read_address[target] = entry[12:2];
+            entry  = 14'(flight[READ_STAGE-1].entry) + 14'(lane);
+            target = {flight[READ_STAGE-1].bank, entry[0], entry[1]};
+            if (flight_valid[READ_STAGE-1] & ~entry[13] & ~flight[READ_STAGE-1].zero[lane]) begin
+                read_next[target]         = 1'b1;
+                read_address_next[target] = entry[12:2];
             end
         end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            sram_read <= 8'd0;
+        end else begin
+            sram_read <= read_next;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        sram_read_address <= read_address_next;
     end
 
     // SRAM data to the lanes
