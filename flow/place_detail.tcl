@@ -8,7 +8,7 @@ source $flow_dir/settings/place.tcl
 read_stage scan_stitch
 read_sdc $sdc_func
 set_wire_parasitics
-set_dont_use $dont_use_cells
+set_dont_use $sized_dont_use
 set report_dir [stage_dir place_detail]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer

@@ -1,3 +1,15 @@
 run,date,commit,stage reached,WNS ps,TNS ps,worst hold ps,overflow,DRC count,cell area um2,cells,note
 trial-2lanes,2026-12-19,256fa1a (TONE_LANES=2 in the working tree),place_detail,16.8,0,,,,,104829,synthesized 99380 cells; hold and routing not run
 trial-1lane,2026-12-19,256fa1a,place_detail,-127.8,-22492,,,,,93454,synthesized 87963 cells; outline still from the two-lane synthesis
+cts-stock,2026-12-19,7360c77 (working tree),cts (tree only),,,,,,,,stock tree 405 to 467 ps at SS with 66.4 ps of skew and 9 to 10 levels; SRAMs left on the port net; designed trunk chosen
+cts-fences,2026-12-19,7360c77 (working tree),cts (tree only),,,,,,,,leaf buffers of channel 1 put 80 um away in the west strip (skew 92 ps); regions lifted during the build
+cts-balance,2026-12-20,7360c77 (working tree),cts (tree only),,,,,,,,pads beside the trunk diverged; pads beside the branch head with a fixed target balance to 323 to 337 ps
+cts-sram,2026-12-20,7360c77 (working tree),cts (tree only),,,,,,,,two SRAMs on one leaf net made it 30 ps late (366 ps); each SRAM gets its own leaf buffer
+route-first,2026-12-20,7360c77 (working tree),gds,-90.9,-18417,4.0,0,0,14314.5,97972,placement before the RTL fixes; every new stage runs to its end
+cts-arms,2026-12-20,7360c77 (working tree),cts,-272.2,-34826,3.6,,,14389.6,96950,RTL under repair; two buffers an arm and 64-register clusters take the balance target from 336 to 318 ps
+route-main-1,2026-12-20,7f0acc6 (flow in the working tree),gds,-1.7,-1.7,6.4,0,0,,,no setup margin at global routing; one aclk to clk path fails by 1.7 ps
+route-main-2,2026-12-20,7f0acc6 (flow in the working tree),gds,10.6,0,5.3,0,0,14556.6,98153,10 ps of setup margin at global routing; every clock target met after routing
+route-main-3,2026-12-20,7f0acc6 (flow in the working tree),gds,12.5,0,4.3,0,0,,,15 ps of hold margin at global routing; FF hold into the SRAMs no better
+route-main-4,2026-12-20,7f0acc6 (flow in the working tree),gds,7.0,0,8.3,0,0,14613.1,98495,SRAM clock pins 10 ps ahead of their wrappers lift FF hold into the SRAMs
+route-main-5,2026-12-20,7f0acc6 (flow in the working tree),gds,6.9,0,9.0,0,0,14582.7,98091,hold margin back to 10 ps at global routing; routed netlist equivalent and scan chains shift
+place-scan-sizing,2026-12-20,7f0acc6 (flow in the working tree),place_detail,25.5,0,,,,,,scan flops freed for sizing after the swap; +8.7 ps without on the same netlist

@@ -9,6 +9,11 @@ set place_density         0.62
 set routing_adjustment    0.25
 set report_path_count     50
 
+# Every flop is a positive-edge scan flop after the scan swap, so repair may
+# size them among their drive strengths from then on. Negative-edge scan flops
+# stay barred.
+set sized_dont_use        [concat [lsearch -all -inline -not -exact $dont_use_cells SDF*] SDFL*]
+
 # Register file ports: startpoint cells, endpoint cells. Write ports run from
 # the least-squares unit's write registers to the entries and their clock
 # gates, read ports from the registered read address to the operand register.

@@ -1,0 +1,70 @@
+# ----------------------------------------------------------------------------
+# route_detail.tcl -- detailed routing and routed timing
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] late_common.tcl]
+source $flow_dir/settings/place.tcl
+source $flow_dir/settings/cts.tcl
+source $flow_dir/settings/route.tcl
+
+set floor $droute_setup_floor
+if {[info exists ::env(DROUTE_SETUP_FLOOR)] && $::env(DROUTE_SETUP_FLOOR) ne ""} {
+    set floor $::env(DROUTE_SETUP_FLOOR)
+    puts "detailed routing: setup floor lowered to $floor ps by DROUTE_SETUP_FLOOR"
+}
+set global_summary $build_dir/route_global/timing_summary.rpt
+if {![file exists $global_summary]} { fail "missing $global_summary" }
+set stream [open $global_summary]
+set found [regexp -line {^timing repaired\s+ss setup wns_ps\s+(\S+)} [read $stream] -> global_wns]
+close $stream
+if {!$found} { fail "no repaired SS setup slack in $global_summary" }
+if {$global_wns < $floor} {
+    fail "global routes miss setup by $global_wns ps, below the floor of $floor ps: mend timing first"
+}
+
+read_stage_corners route_global
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_wire_parasitics
+set report_dir [stage_dir route_detail]
+set summary    $report_dir/timing_summary.rpt
+file delete $summary $report_dir/violations.rpt
+
+set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_min_layer-$clock_max_layer
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $report_dir/violations.rpt \
+    -verbose    1 \
+    {*}[tool_options detailed_route]
+
+# Each violation left by the router opens with a "violation type" line in
+# its report, which is written even when it is empty.
+if {![file exists $report_dir/violations.rpt]} { fail "the router wrote no violation report" }
+set stream [open $report_dir/violations.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $stream]]
+close $stream
+puts "router violations: $violations"
+
+# Extraction drops the router's patches from the database, so the stage is
+# written before it.
+write_stage route_detail
+
+# ----------------------------------------------------------------------------
+# Routed timing
+# ----------------------------------------------------------------------------
+
+extract_for_timing $extraction_rules $report_dir/$design_top.spef
+report_corner_timing routed $summary
+report_checks -path_delay max -group_path_count $report_path_count -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $report_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count $report_path_count -sort_by_slack -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 1 > $report_dir/hold_paths.rpt
+
+if {$violations > $droute_violation_limit} {
+    file delete $build_dir/route_detail/$design_top.odb
+    fail "$violations router violations, see $report_dir/violations.rpt"
+}
