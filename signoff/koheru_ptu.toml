@@ -7,10 +7,14 @@ design  = "design.json"
 
 related_clocks = [["clk", "aclk"]]
 
+# The layout under judgement; -D flow=FOLDER points at a frozen copy.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/koheru_ptu.v"
-def   = "build/flow/final/koheru_ptu.def"
-gds   = "build/flow/final/koheru_ptu.gds"
+synth = "$flow/synth/koheru_ptu.v"
+def   = "$flow/final/koheru_ptu.def"
+gds   = "$flow/final/koheru_ptu.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
