@@ -7,19 +7,30 @@ source $flow_dir/settings/floorplan.tcl
 
 # Scan, the clock tree and hold buffers add 25 to 40% to the synthesized cell
 # area, so the core is sized for 1.3 times that area until a routed area is
-# known.
-set growth_factor 1.3
-
-set netlist $build_dir/synth/$design_top.v
-if {![file exists $netlist]} { fail "missing netlist $netlist" }
+# known. At RTL freeze the routed area itself sizes the core (OUTLINE_FROM set
+# to routed), without fill and decap and with the taps.
+set from_routed [expr {[info exists ::env(OUTLINE_FROM)] && $::env(OUTLINE_FROM) eq "routed"}]
 read_kit
-read_verilog $netlist
-link_design $design_top
+if {$from_routed} {
+    set growth_factor 1.0
+    set area_key      routed_cell_area_um2
+    set database      $build_dir/final/$design_top.odb
+    if {![file exists $database]} { fail "missing routed database $database" }
+    read_db $database
+} else {
+    set growth_factor 1.3
+    set area_key      synth_cell_area_um2
+    set netlist $build_dir/synth/$design_top.v
+    if {![file exists $netlist]} { fail "missing netlist $netlist" }
+    read_verilog $netlist
+    link_design $design_top
+}
 
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -34,7 +45,7 @@ set core_width  [expr {$core_aspect * $core_height}]
 
 set stream [open $outline_file w]
 puts $stream [format "%-22s %s" generator flow/size_outline.tcl]
-puts $stream [format "%-22s %.1f" synth_cell_area_um2 $cell_area]
+puts $stream [format "%-22s %.1f" $area_key $cell_area]
 puts $stream [format "%-22s %.2f" growth_factor $growth_factor]
 puts $stream [format "%-22s %.1f" macro_area_um2 $macro_area]
 puts $stream [format "%-22s %.2f" utilization $utilization_target]

@@ -48,3 +48,12 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface description states"
