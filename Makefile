@@ -302,6 +302,21 @@ check-floorplan: $(FLOORPLAN_DEF)
 check-floorplan-selftest:
 	$(PYTHON) checks/floorplan_check.py --selftest tests/cases/floorplan $(foreach lef,$(KIT_LEFS),--lef $(lef))
 
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Rebuilds the block to GDS, then runs the sign-off command and the project's
+# own checks. It runs outside CI; its failures are the next work.
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff
+signoff: gds picture views clock-report
+	@status=0; \
+	$(MAKE) own-checks || status=1; \
+	signoff run signoff/koheru_ptu.toml -D flow=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/scan_swap $(BUILD)/place_global \
 	       $(BUILD)/scan_stitch $(BUILD)/place_detail $(BUILD)/equivalence $(BUILD)/cts $(BUILD)/route_global \

@@ -13,3 +13,4 @@ route-main-3,2026-12-20,7f0acc6 (flow in the working tree),gds,12.5,0,4.3,0,0,,,
 route-main-4,2026-12-20,7f0acc6 (flow in the working tree),gds,7.0,0,8.3,0,0,14613.1,98495,SRAM clock pins 10 ps ahead of their wrappers lift FF hold into the SRAMs
 route-main-5,2026-12-20,7f0acc6 (flow in the working tree),gds,6.9,0,9.0,0,0,14582.7,98091,hold margin back to 10 ps at global routing; routed netlist equivalent and scan chains shift
 place-scan-sizing,2026-12-20,7f0acc6 (flow in the working tree),place_detail,25.5,0,,,,,,scan flops freed for sizing after the swap; +8.7 ps without on the same netlist
+route-freeze,2026-12-20,c5ef9fd,gds,21.9,0,9.0,0,0,14349,97312,outline 341.5 x 227.7 um from the routed area; placed WNS -162.2 ps on one fanout path (stage_store) recovered by repair after the tree; utilization 53.7%
