@@ -18,23 +18,34 @@ This document gives what the parent design receives and the rules it must keep.
 =======
 
 The views of the block and the place where the build keeps each are given below.
-The flow so far ends at detailed placement, so several views are not yet
-produced.
+``make views`` writes the LEF, Liberty, SPEF, netlist and SDC copies into
+``build/flow/views/``, and ``make views-check`` reads them back.
 
 ================  ==============================================  =============================================
-View              Make target or path in the build                State
+View              Make target or path in the build                Content
 ================  ==============================================  =============================================
-GDS               ``build/flow/final/koheru_ptu.gds``             not yet produced
-Final DEF         ``build/flow/final/koheru_ptu.def``             not yet produced
-Placed DEF        ``make place``, ``build/flow/place_detail/``    placed, with scan stitched and no clock tree
-Netlist           ``make place``, ``build/flow/place_detail/``    placed, with scan stitched and no clock tree
-LEF abstract      none yet                                        not yet produced
-Liberty           none yet                                        not yet produced for any corner
-SPEF              none yet                                        not yet produced, as it needs routing
-SDC, func mode    ``flow/sdc/koheru_ptu_func.sdc``                in the repository
-SDC, shift mode   ``flow/sdc/koheru_ptu_shift.sdc``               in the repository
+GDS               ``make gds``, ``build/flow/final/``             cells from the kit's layouts, SRAMs as their
+                                                                  LEF abstract (the kit ships no SRAM layout)
+Final DEF         ``make final``, ``build/flow/final/``           routed and filled
+LEF abstract      ``make views``, ``koheru_ptu.lef``              signal pins on M4 and M5, VDD and VSS on M9,
+                                                                  obstructions on M1 to M8 over the die
+Liberty           ``make views``, ``koheru_ptu_ss.lib``,          one per corner, each written with only that
+                  ``_tt.lib``, ``_ff.lib``                        corner loaded, from the func constraints
+                                                                  without the driving cell
+SPEF              ``make views``, ``koheru_ptu.spef``             routed parasitics of the one RC corner
+Netlist           ``make views``, ``koheru_ptu.v``                final netlist, with scan stitched
+SDC, func mode    ``flow/sdc/koheru_ptu_func.sdc``                in the repository, copied with the views
+SDC, shift mode   ``flow/sdc/koheru_ptu_shift.sdc``               in the repository, copied with the views
 Scan chains       ``make scan_stitch``, ``scan_chains.rpt``       order and length of the 16 chains
 ================  ==============================================  =============================================
+
+The timing models keep the 5% derate and the SRAM's 10% derate inside their
+arcs, so the parent does not derate them again. Their clock-to-output is
+measured from the clock port and holds the clock insertion delay (about 300 ps
+at SS). With the driving cell taken out, the FF model shows hold of -0.4 ps on
+an input path into ``u_sample_path.u_smp_in.pulse``, so the parent's driver
+must give that margin, as ``BUFx4_ASAP7_75t_R`` does in the block's own
+constraints. There is no timing model for shift mode.
 
 The final GDS and DEF are named by the sign-off configuration of the block. The
 SDC files take the port budgets from the mean clock arrival through a procedure
@@ -93,10 +104,9 @@ The order, layers and spacing are given in section 10.5 of the specification.
 6 Timing
 ========
 
-The block is being closed to the conditions of section 11.1 of the
-specification and the port budgets of its section 11.2, and it is not yet
-closed. The last recorded placement (trial-1lane) missed setup by 127.8 ps with
-ideal clocks.
+The block was closed to the conditions of section 11.1 of the specification and
+the port budgets of its section 11.2. The figures of the whole sign-off run
+stand in the README's table of targets and in ``runs/signoff_freeze.rst``.
 
 The neighbours must meet the following rules.
 

@@ -556,26 +556,29 @@ within the cell budget of section 11.1.
 10.1 Outline
 ------------
 
-The core is sized from the synthesized cell area, grown by a factor of 1.3 for
-scan, the clock tree and hold buffers, plus the area of the eight SRAMs, at 54%
-utilization and an aspect ratio of 1.5 (width over height). The sized core is then
-put on the placement grid. The figures of the one-lane synthesis are given below.
+The core is sized at 54% utilization of cells, taps and SRAMs with an aspect
+ratio of 1.5 (width over height), and is then put on the placement grid. Until
+a routed area was known the cell area was the synthesized area grown by 1.3 for
+scan, the clock tree and hold buffers. At RTL freeze the core was sized again
+from the routed block of the run route-main-5 (``make outline-freeze``), whose
+cells had grown by 1.20 from synthesis. The figures of both are given below.
 
-========================  ======================  ===================================================
-Quantity                  Value                   Derivation
-========================  ======================  ===================================================
-Synthesized cell area     12,191.1 um²            one-lane synthesis
-SRAM area                 27,095.8 um²            8 x 20.33 x 166.6 um
-Core area                 79,526.5 um²            (1.3 x 12,191.1 + 27,095.8) / 0.54
-Core as sized             345.4 x 230.3 um        aspect ratio 1.5
-Core on the grid          345.492 x 230.310 um    6,398 sites of 0.054 um, 853 rows of 0.27 um
-Die                       348.732 x 232.470 um    margins of 1.62 um east and west, 1.08 um north and
-                                                  south
-========================  ======================  ===================================================
+========================  ======================  ======================  =========================================
+Quantity                  From synthesis          At RTL freeze           Derivation
+========================  ======================  ======================  =========================================
+Cell area                 12,191.1 um²            14,894.3 um²            synthesized; routed cells and taps
+Growth factor             1.3                     1.0                     --
+SRAM area                 27,095.8 um²            27,095.8 um²            8 x 20.33 x 166.6 um
+Core area                 79,526.5 um²            77,759.5 um²            (growth x cells + SRAMs) / 0.54
+Core as sized             345.4 x 230.3 um        341.5 x 227.7 um        aspect ratio 1.5
+Core on the grid          345.492 x 230.310 um    341.442 x 227.610 um    sites of 0.054 um, rows of 0.27 um
+Die                       348.732 x 232.470 um    344.682 x 229.770 um    margins of 1.62 um east and west,
+                                                                          1.08 um north and south
+========================  ======================  ======================  =========================================
 
-The outline is kept until a routed cell area is known, and is then derived again
-from that area. Coordinates in this section are given from the south-west corner
-of the core.
+The block routed on the frozen outline fills 53.7% of the core with cells, taps
+and SRAMs (run route-freeze). Coordinates in this section are given from the
+south-west corner of the core.
 
 10.2 Regions
 ------------
@@ -587,18 +590,18 @@ an east strip. The core is divided into the regions below.
 Region                Extent (um)                                    Contents
 ====================  =============================================  =====================================================
 West strip            x 0 to 75, full height                         time-domain path, tone buffer control, register file
-Macro row             x 75 to 283.64, y 63.67 to 230.27              eight SRAMs in four pairs, four channels
-South band            x 75 to 283.64, y 0 to 63.67                   estimator, configuration registers
-East strip            x 283.64 to 345.49, full height                tone lane, detector output
+Macro row             x 75 to 283.64, y 60.98 to 227.58              eight SRAMs in four pairs, four channels
+South band            x 75 to 283.64, y 0 to 60.98                   estimator, configuration registers
+East strip            x 283.64 to 341.44, full height                tone lane, detector output
 ====================  =============================================  =====================================================
 
 The sizes follow from the macro row. A pair is two macros of 20.33 um and a
 channel of 10 um, 50.66 um in all. Four pairs and three gaps of 2 um make the row
 4 x 50.66 + 3 x 2 = 208.64 um wide, so it runs from 75 um to 283.64 um. The east
-strip is then 345.49 - 283.64 = 61.85 um wide, above its minimum of 37 um. The
+strip is then 341.44 - 283.64 = 57.80 um wide, above its minimum of 37 um. The
 macros are 166.6 um tall and stand flush with the north core edge. Their base is
 put on the 0.048 um pitch of the macro pins, which brings the pins onto M4
-tracks, and this leaves a south band 63.67 um tall under the row.
+tracks, and this leaves a south band 60.98 um tall under the row.
 
 Each macro has a halo of 1.0 um to the east and west and 1.08 um (four rows) to
 the north and south. The halos fill the 2 um gaps between pairs.
@@ -720,8 +723,27 @@ mean arrival that the port budgets are taken from. aclk's tree is balanced to
 clk's, because paths between the clocks are timed as single-cycle paths of clk
 with no exception.
 
-The flow so far ends at detailed placement with ideal clocks, so no tree has yet
-been built to this plan.
+The tree is built by script (``flow/cts.tcl``). clk runs from its pin along the
+south band to a centre point and splits into a west and an east arm of equal
+length. Each region (strip bands, the four channels, south-band slices, the
+register-file clock gates and the lane gate) has a tap at the centroid of its
+sinks, and the tree builder clusters only below the taps. Pad buffers bring every
+branch to the latest one. Each SRAM clock pin has a leaf buffer of its own on the
+register tree, clocked slightly ahead of its wrapper's registers for hold.
+aclk has its own branch to the configuration registers, padded to clk's mean
+arrival. Clock nets above the leaves run on M4 to M7, at double width and spacing
+on M5 to M7. The routed tree of run route-freeze has the figures below, from
+``make clock-report``.
+
+======================================  ========  ========  ==========
+Figure                                  SS (ps)   FF (ps)   Limit (ps)
+======================================  ========  ========  ==========
+clk insertion delay                     302.8     208.2     350
+clk skew                                26.3      26.1      80
+clk port-register spread                19.7      17.5      40
+aclk insertion delay                    306.7     192.8     350
+aclk skew                               2.6       4.2       80
+======================================  ========  ========  ==========
 
 11.4 Power grid
 ---------------
