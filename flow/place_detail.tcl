@@ -63,6 +63,11 @@ proc keep_repeaters_in_channels {} {
     puts "channels: $claimed repeaters over the macro row kept in the channels"
 }
 
+# Every switching port gets a buffer of its own, so that the neighbour's
+# driver and load see one cell. Inputs under case analysis are left out by
+# the command; the scan enable tree of the stitch stage starts at its port.
+buffer_ports -inputs -outputs
+
 # Timing repair can leave weak drivers on long wires, so the slew and load
 # limits are repaired once more after it. A second round repairs what the
 # first legalization moved.

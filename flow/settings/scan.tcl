@@ -10,8 +10,8 @@ set scan_band_width       5.0
 set scan_enable_port      scan_en
 set scan_in_port          scan_in
 set scan_out_port         scan_out
-set scan_enable_leaf_load 24
+set scan_enable_leaf_load 16
 set scan_enable_fanout    16
 set scan_enable_root_load 4
-set scan_enable_buffer    BUFx4_ASAP7_75t_R
+set scan_enable_buffer    BUFx6f_ASAP7_75t_R
 set scan_enable_trunk     BUFx12f_ASAP7_75t_R
