@@ -302,6 +302,11 @@ check-floorplan: $(FLOORPLAN_DEF)
 check-floorplan-selftest:
 	$(PYTHON) checks/floorplan_check.py --selftest tests/cases/floorplan $(foreach lef,$(KIT_LEFS),--lef $(lef))
 
+# Worst setup slack of each register-file port on the routed block at SS
+register-file-report: $(BUILD)/route_detail/$(TOP).odb
+	$(call run_layout_script,report_register_file_routed.tcl,$(BUILD)/route_detail/register_file_report.log)
+	@head -n 5 $(BUILD)/route_detail/register_file_ports.rpt
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
@@ -311,7 +316,7 @@ check-floorplan-selftest:
 SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff
-signoff: gds picture views clock-report
+signoff: gds picture views clock-report register-file-report
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	signoff run signoff/koheru_ptu.toml -D flow=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
