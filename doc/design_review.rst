@@ -79,7 +79,8 @@ S6    The packet start was not tied to a sample, and a start bit  serious   The 
 
 The outcomes rest on the runs below. The testbench and the four-state check ran
 on the RTL of commit 95ef3f0 with TONE_LANES = 1, and the trial placements are
-those of their record.
+those of their record. The layout cases rest on the records route-freeze and
+so-freeze in ``runs/``.
 
 ==========================  ==========================================  ==============================================
 Run                         Command or record                           Result
@@ -109,14 +110,15 @@ R5    passing   late and workload pass. In late the FFT-bound stream holds befor
 R6    passing   clk_reset and the four-state reset check pass.
 R7    passing   status_race passes.
 R8    passing   restart and clk_reset pass.
-R9    passing   trial-1lane meets the register-file ports after placement with ideal clocks, the
-                lowest slack being +57.6 ps on read port R1. Timing after the clock tree and routing
-                has not been run.
-R10   open      The workload latency passes at 33 cycles. Placed timing does not, since trial-1lane
-                missed setup by 127.8 ps. The CORDIC stages are not among its worst groups.
-R11   open      No clock tree has been built, so no clock report exists.
-R12   open      The lane count was set from trial-2lanes and trial-1lane. The outline has been
-                derived again from the one-lane synthesis, and no placement with it is recorded.
+R9    passing   The register-file region is 46.75 x 46.75 um. On the routed block of commit
+                9519a50 the ports have +352.2 (W0), +286.1 (W1), +126.6 (R0) and +122.1 ps (R1)
+                at SS with no exception (``make register-file-report``).
+R10   passing   The workload latency is 33 cycles. The whole sign-off run so-freeze passed setup
+                at every corner and mode, worst +29.4 ps at SS.
+R11   passing   In route-freeze clk's port registers spread 19.7 ps at SS against 40 ps, and the
+                clocks check of so-freeze passed with a port-register skew of 13.6 ps.
+R12   passing   The lane count was set from trial-2lanes and trial-1lane, and the outline sized
+                again from the routed area at RTL freeze (route-freeze, 53.7% in so-freeze).
 S1    passing   tone_order passes.
 S2    passing   tone_order passes.
 S3    passing   tone_order and clk_reset pass.

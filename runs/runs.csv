@@ -14,3 +14,4 @@ route-main-4,2026-12-20,7f0acc6 (flow in the working tree),gds,7.0,0,8.3,0,0,146
 route-main-5,2026-12-20,7f0acc6 (flow in the working tree),gds,6.9,0,9.0,0,0,14582.7,98091,hold margin back to 10 ps at global routing; routed netlist equivalent and scan chains shift
 place-scan-sizing,2026-12-20,7f0acc6 (flow in the working tree),place_detail,25.5,0,,,,,,scan flops freed for sizing after the swap; +8.7 ps without on the same netlist
 route-freeze,2026-12-20,c5ef9fd,gds,21.9,0,9.0,0,0,14349,97312,outline 341.5 x 227.7 um from the routed area; placed WNS -162.2 ps on one fanout path (stage_store) recovered by repair after the tree; utilization 53.7%
+so-freeze,2026-12-20,c5ef9fd,signoff (whole run),29.4,0,7.8,0,38 (M4.S.2 36; M4.W.5 2),14349.3,97312,SIGNOFF FAIL: drc and electrical fail; 26 checks pass; IR drop 2.96%; power 89.7 mW
