@@ -110,7 +110,7 @@ load_ff = 10
 
 # Last pilot in to first corrected tone out
 [[goal]]
-figure = "bench_max_tone_latency_cycles"
+figure = "bench_tone_latency_cycles"
 max    = 36
 
 # Drain of one symbol against 8,192 cycles divided by the lane count
@@ -123,3 +123,8 @@ max    = 0.99
 [[goal]]
 figure = "bench_sample_beats_per_kcycle"
 min    = 800
+
+# Frozen outline: cells, taps and SRAMs at 54% utilization, width 1.5 x height
+[[goal]]
+figure = "die_area_um2"
+max    = 79200
