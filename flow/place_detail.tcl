@@ -68,6 +68,22 @@ proc keep_repeaters_in_channels {} {
 # the command; the scan enable tree of the stitch stage starts at its port.
 buffer_ports -inputs -outputs
 
+# Setup repair removed one port buffer and drove the port net straight into
+# logic, so the buffers and their port nets are kept from later repair.
+set held 0
+foreach term [[ord::get_db_block] getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    if {[$term getName] in $unbuffered_ports} continue
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    if {[llength $cells] == 0} continue
+    if {[llength $cells] != 1} { fail "port [$term getName] meets [llength $cells] cells after buffer_ports" }
+    [lindex $cells 0] setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr held
+}
+puts "port buffers: $held kept from repair"
+
 # Timing repair can leave weak drivers on long wires, so the slew and load
 # limits are repaired once more after it. A second round repairs what the
 # first legalization moved.

@@ -9,6 +9,9 @@ set place_density         0.62
 set routing_adjustment    0.25
 set report_path_count     50
 
+# Ports whose nets are built later (clock trees, the scan enable tree)
+set unbuffered_ports      {clk aclk scan_en}
+
 # Every flop is a positive-edge scan flop after the scan swap, so repair may
 # size them among their drive strengths from then on. Negative-edge scan flops
 # stay barred.
