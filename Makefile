@@ -20,6 +20,7 @@ endif
 
 include tools/tools.mk
 include checks/checks.mk
+include checks/macro_drc.mk
 
 .PHONY: all ci synth outline outline-freeze floorplan pdn scan_swap place_global scan_stitch place_detail place ci-flow \
         cts route_global route_detail route final gds picture clock-report clock-report-selftest \

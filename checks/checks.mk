@@ -22,10 +22,10 @@ CHECK_DEF     ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 
 own-checks:
 	@failed=0; \
-	for check in scan-shift four-state vt-share utilization; do \
+	for check in scan-shift four-state vt-share utilization macro-drc; do \
 	    $(MAKE) $(SUBMAKE_FLAGS) $$check || failed=$$((failed + 1)); \
 	done; \
-	echo "own-checks: $$((4 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "own-checks: $$((5 - failed)) passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # ----------------------------------------------------------------------------
 # Scan shift

@@ -20,7 +20,7 @@ STEPS = [
     ("flow", "make ci-flow", 3600, "exit"),
     ("equivalence", "make equivalence", 3600, "exit"),
     ("floorplan", "make check-floorplan check-floorplan-selftest", 600, "exit"),
-    ("own-checks", "make checks-selftest four-state vt-share", 900, "exit"),
+    ("own-checks", "make checks-selftest macro-drc-selftest four-state vt-share", 900, "exit"),
     ("early", f"{SIGNOFF} --early {EARLY_DEF} --out build/signoff/ci-early -j 8", 3600, "signoff"),
 ]
 
