@@ -112,7 +112,8 @@ class Config:
         self.iq_gain = (signed(words["IQ0"], 16), signed(words["IQ1"], 16))
         self.iq_phase = (signed(words["IQ0"] >> 16, 16), signed(words["IQ1"] >> 16, 16))
         self.symbol_length = words["SYMBOL_LENGTH"] & 0x1FFF
-        self.update_delay = words["UPDATE_DELAY"] & 0x7
+        # the register stores a write of 0 as 1
+        self.update_delay = (words["UPDATE_DELAY"] & 0x7) or 1
         self.pilot_mean = signed(words["PILOT_MEAN"], 12)
         self.slope_gain = words["LSQ_SLOPE_GAIN"] & 0xFFFFF
         self.phase_gain = signed(words["LSQ_PHASE_GAIN"], 32)
@@ -242,6 +243,10 @@ class FftOutput:
 
 HOLD = None
 
+# pairs past the base of the last output formed that the block takes while an
+# output waits, plus one for the marked pair
+WAIT_REACH = 16
+
 
 def pair_beats(beats):
     """Sample pairs from s_smp_ beats (chain, i, q) and the count of dropped beats."""
@@ -264,6 +269,11 @@ def time_domain(pairs, packets, config):
     It yields HOLD while an output waits for an update that is not yet in its
     packet's list, so the caller can append the update and resume.  It ends
     when the next output needs a pair that is not in pairs.
+
+    An update in the list has arrived before its output and is applied, also
+    after the pulse of a later packet.  An update not in the list is taken as
+    one that does not arrive before the pulse of the next packet, if that pulse
+    can come while the output waits.
     """
     corrected = []
     for pair in pairs:
@@ -297,10 +307,12 @@ def time_domain(pairs, packets, config):
                 if packet.frozen:
                     next_update = 0
                     break
-                # A later packet start whose pair this output already needs
-                # ends the wait, and the update is then never applied.
-                base, _ = farrow_position(position + step)
-                if pending and pending[0].pair <= base + 2:
+                # While output k waits, the block takes pairs up to n(k-1) + 15,
+                # so the pulse after the chain-0 beat of pair K - 1 still comes
+                # for K up to n(k-1) + 16.  It ends the wait, and neither this
+                # update nor a later one of the packet is applied.
+                previous, _ = farrow_position(position)
+                if pending and pending[0].pair <= previous + WAIT_REACH:
                     next_update = 0
                     break
                 yield HOLD

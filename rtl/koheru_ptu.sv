@@ -172,6 +172,7 @@ module koheru_ptu #(
     logic        symbol_abort;
     logic [3:0]  tone_packet;
     logic        tracking_abort;
+    logic [3:0]  abort_packet;
 
     logic        estimate_valid;
     logic [31:0] estimate_phase;
@@ -211,6 +212,7 @@ module koheru_ptu #(
         .symbol_abort      (symbol_abort),
         .tone_packet       (tone_packet),
         .tracking_abort    (tracking_abort),
+        .abort_packet      (abort_packet),
         .status_tone_order (status_tone_order)
     );
 
@@ -295,7 +297,7 @@ module koheru_ptu #(
         .update_slope_error   (update_slope_error),
         .update_packet        (update_packet),
         .abort_valid          (tracking_abort),
-        .abort_packet         (tone_packet),
+        .abort_packet         (abort_packet),
         .status_late_estimate (status_late_estimate),
         .status_sample_order  (status_sample_order),
         .nco_word             (nco_word),

@@ -187,6 +187,12 @@ module ptu_csr #(
     assign nco_limit_value      = (cfg_nco_limit & ~write_mask[23:0]) | (write_data[23:0] & write_mask[23:0]);
     assign sfo_ratio_value      = (cfg_sfo_ratio & ~write_mask[15:0]) | (write_data[15:0] & write_mask[15:0]);
 
+    // A delay of 0 would make the loop wait for an update that cannot arrive,
+    // so a write of 0 is stored as 1.
+    logic [2:0] update_delay_stored;
+
+    assign update_delay_stored = (update_delay_value == 3'd0) ? 3'd1 : update_delay_value;
+
     always_ff @(posedge aclk) begin
         if (arst) begin
             cfg_iq_gain0       <= 16'h4000;
@@ -215,7 +221,7 @@ module ptu_csr #(
                     cfg_iq_phase1 <= iq1_value[31:16];
                 end
                 SYMBOL_LENGTH_OFFSET:  cfg_symbol_length  <= symbol_length_value;
-                UPDATE_DELAY_OFFSET:   cfg_update_delay   <= update_delay_value;
+                UPDATE_DELAY_OFFSET:   cfg_update_delay   <= update_delay_stored;
                 PILOT_MEAN_OFFSET:     cfg_pilot_mean     <= pilot_mean_value;
                 LSQ_SLOPE_GAIN_OFFSET: cfg_lsq_slope_gain <= lsq_slope_gain_value;
                 LSQ_PHASE_GAIN_OFFSET: cfg_lsq_phase_gain <= lsq_phase_gain_value;

@@ -33,6 +33,7 @@ module ptu_tone_buf #(
     output logic                       symbol_abort,
     output logic [3:0]                 tone_packet,
     output logic                       tracking_abort,
+    output logic [3:0]                 abort_packet,
     output logic                       status_tone_order
 );
 
@@ -160,6 +161,8 @@ module ptu_tone_buf #(
     end
 
     // estimator signals
+    logic tracking_stop;
+
     always_ff @(posedge clk) begin
         if (rst) begin
             pilot_valid       <= 1'b0;
@@ -167,7 +170,7 @@ module ptu_tone_buf #(
             symbol_reference  <= 1'b0;
             fit_request       <= 1'b0;
             symbol_abort      <= 1'b0;
-            tracking_abort    <= 1'b0;
+            tracking_stop     <= 1'b0;
             status_tone_order <= 1'b0;
         end else begin
             pilot_valid       <= pilot_now & (reference_now | tracked_now);
@@ -176,7 +179,7 @@ module ptu_tone_buf #(
             fit_request       <= continues & kind_tracked
                                  & ((beat_pilot & pilot_final) | (s_tone_tlast & ~fitted));
             symbol_abort      <= error_end & (kind_reference | kind_tracked);
-            tracking_abort    <= order_error & tracking;
+            tracking_stop     <= order_error & tracking;
             status_tone_order <= order_error;
         end
     end
@@ -262,9 +265,17 @@ module ptu_tone_buf #(
     logic new_bank;
     logic store_bank;
 
-    assign discard    = stage_error_end & ~bank_started[current_bank];
-    assign new_bank   = discard ? current_bank : fill_bank;
-    assign store_bank = stage_open ? new_bank : current_bank;
+    // A tracked symbol whose fit was requested before the order error keeps
+    // its bank and drains with its estimate, even if its drain has not started.
+    logic        fit_pending;
+    logic        fit_bank;
+    logic [1:0]  estimate_ready;
+    logic        current_fitted;
+
+    assign current_fitted = estimate_ready[current_bank] | (fit_pending & (fit_bank == current_bank));
+    assign discard        = stage_error_end & ~bank_started[current_bank] & ~current_fitted;
+    assign new_bank       = discard ? current_bank : fill_bank;
+    assign store_bank     = stage_open ? new_bank : current_bank;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -319,9 +330,6 @@ module ptu_tone_buf #(
     // Each bank keeps the estimate of its own symbol, so that a drain that
     // waits cannot take the next symbol's estimate. Reference and uncorrected
     // symbols keep (0, 0).
-    logic        fit_pending;
-    logic        fit_bank;
-    logic [1:0]  estimate_ready;
     logic [31:0] bank_phase [2];
     logic [31:0] bank_slope [2];
     logic        estimate_taken;
@@ -337,7 +345,7 @@ module ptu_tone_buf #(
             if (fit_request) begin
                 fit_pending <= 1'b1;
                 fit_bank    <= current_bank;
-            end else if (estimate_taken | (discard & (fit_bank == current_bank))) begin
+            end else if (estimate_taken) begin
                 fit_pending <= 1'b0;
             end
 
@@ -348,6 +356,26 @@ module ptu_tone_buf #(
             if (stage_open) begin
                 estimate_ready[new_bank] <= 1'b0;
             end
+        end
+    end
+
+    // An order error while a fit is pending holds the loop's abort until that
+    // estimate is out, so that the loop still takes the fitted symbol's update.
+    logic abort_held;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            abort_held     <= 1'b0;
+            tracking_abort <= 1'b0;
+        end else begin
+            abort_held     <= (abort_held | (tracking_stop & fit_pending)) & ~estimate_valid;
+            tracking_abort <= (abort_held | tracking_stop) & (~fit_pending | estimate_valid);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (tracking_stop) begin
+            abort_packet <= tone_packet;
         end
     end
 

@@ -265,6 +265,37 @@ def test_tone_side_discards_unfitted_tracked_symbol():
     assert len(entries) == 2 * 2 * ptu.TONES
 
 
+def test_tone_side_keeps_symbol_fitted_before_order_error():
+    reference = symbol_beats(True, lambda m: 0.0)
+    tracked = symbol_beats(False, lambda m: 0.01)
+    last_pilot = ptu.TONES - min(m for m in ptu.PILOT_SUBCARRIERS if m > 0)
+    beats = (reference + tracked[:last_pilot + 1] + tracked[last_pilot + 3:last_pilot + 5]
+             + symbol_beats(False, lambda m: 0.0))
+    entries, updates, side = ptu.tone_side(beats)
+    assert side.tone_order and side.frozen
+    (number, delta_phase, _), = updates
+    assert number == 1
+    assert abs(delta_phase - 0.01 * 2 ** 32) < 2 ** 32 * 1e-4
+    # reference, the kept symbol drained with its estimate, then one uncorrected symbol
+    assert len(entries) == 3 * 2 * ptu.TONES
+    kept = entries[2 * ptu.TONES:4 * ptu.TONES]
+    for chain, index, i_value, q_value in kept[:2 * (last_pilot + 1)]:
+        assert abs(math.atan2(q_value, i_value)) < math.radians(0.2)
+    assert kept[2 * (last_pilot + 1)][:2] == (0, last_pilot + 1)
+    assert all(entry[2:] == (0, 0) for entry in kept[2 * (last_pilot + 1):])
+
+
+def test_tone_side_discards_symbol_one_pilot_short():
+    reference = symbol_beats(True, lambda m: 0.0)
+    tracked = symbol_beats(False, lambda m: 0.01)
+    last_pilot = ptu.TONES - min(m for m in ptu.PILOT_SUBCARRIERS if m > 0)
+    beats = reference + tracked[:last_pilot] + tracked[last_pilot + 1:last_pilot + 3]
+    entries, updates, side = ptu.tone_side(beats)
+    assert side.tone_order and side.frozen
+    assert updates == []
+    assert len(entries) == 2 * ptu.TONES
+
+
 # ----------------------------------------------------------------------------
 # Loop and update schedule
 # ----------------------------------------------------------------------------
@@ -295,14 +326,17 @@ def test_loop_gain_arithmetic():
     assert loop.update(4096 * 100, 0) == (200 + 200, ptu.STEP_NOMINAL - 64)
 
 
-def small_packet_run(updates, sb_nsym=4, frozen=False, pairs=200, packet_pair=6):
-    registers = {"SYMBOL_LENGTH": 8, "UPDATE_DELAY": 1, "CFO_GAIN": 4096 << 16,
+def small_packet_run(updates, sb_nsym=4, frozen=False, pairs=200, packet_pair=6,
+                     next_pair=None, delay=1):
+    registers = {"SYMBOL_LENGTH": 8, "UPDATE_DELAY": delay, "CFO_GAIN": 4096 << 16,
                  "SFO_GAIN": 0x1000 << 16}
     config = ptu.Config(registers)
     samples = [((n % 50, -n % 30), (n % 7, 3)) for n in range(pairs)]
-    packet = ptu.Packet(packet_pair, 0, sb_nsym, updates, frozen)
+    packets = [ptu.Packet(packet_pair, 0, sb_nsym, updates, frozen)]
+    if next_pair is not None:
+        packets.append(ptu.Packet(next_pair, 0, 0))
     outputs = []
-    for output in ptu.time_domain(samples, [packet], config):
+    for output in ptu.time_domain(samples, packets, config):
         if output is ptu.HOLD:
             break
         outputs.append(output)
@@ -337,6 +371,36 @@ def test_update_hold():
     assert outputs[-1].packet_output > 100
     outputs = small_packet_run([], sb_nsym=1)
     assert outputs[-1].packet_output > 100
+
+
+def test_update_delay_zero_stored_as_one():
+    assert ptu.Config({"UPDATE_DELAY": 0}).update_delay == 1
+    assert ptu.Config({"UPDATE_DELAY": 8}).update_delay == 1
+    assert ptu.Config({"UPDATE_DELAY": 7}).update_delay == 7
+    updates = [(4096 * 100, 0), (4096 * 50, 0)]
+    zero = small_packet_run(updates, delay=0)
+    one = small_packet_run(updates, delay=1)
+    assert [(o.word, o.step) for o in zero] == [(o.word, o.step) for o in one]
+    assert zero[-1].packet_output == 31                        # waits at (3 + 1) * 8
+
+
+def test_update_of_earlier_packet_after_pulse():
+    # Packet output 16 (n_k = 30, n_(k-1) = 28) is due for update 1, and with
+    # K = 31 it is the earlier packet's last output.
+    def tail(outputs):
+        starts = [index for index, output in enumerate(outputs) if output.start]
+        assert len(starts) == 2
+        return outputs[starts[1] - 1], outputs[starts[1]]
+    last, first = tail(small_packet_run([(4096 * 100, 0)], next_pair=31))
+    assert last.packet_output == 16 and last.word == 100
+    assert first.start == 1 and first.word == 0
+    last, first = tail(small_packet_run([], next_pair=31))
+    assert last.packet_output == 16 and last.word == 0
+    # the pulse after pair K - 1 comes while output 16 waits for K up to 28 + 16
+    last, first = tail(small_packet_run([], next_pair=44))
+    assert last.packet_output == 25 and last.word == 0
+    outputs = small_packet_run([], next_pair=45)
+    assert outputs[-1].packet_output == 15 and sum(o.start for o in outputs) == 1
 
 
 def test_sample_order_drop():
