@@ -8,11 +8,14 @@ Design review
 
 The failing cases below were found by working concrete cases through the plan
 before design work. A second set came later from a reading of the plan against
-the requirements, with nothing run. Each case is listed with its severity, the
-fix now in the *Koheru-PTU block specification*, whose section numbers are given
-in brackets, and the run that covers it. Testbench runs are named by their
-plusarg (``+test=NAME``), and flow runs by their record in ``runs/``. Section 3
-gives the outcome of each cover as it stands.
+the requirements, with nothing run. A third set came from a reading of the RTL
+against the reference model and the specification's known limits after RTL
+freeze, and each of its cases was confirmed in a directed simulation of the RTL.
+Each case is listed with its severity, the fix now in the *Koheru-PTU block
+specification*, whose section numbers are given in brackets, and the run that
+covers it. Testbench runs are named by their plusarg (``+test=NAME``), and flow
+runs by their record in ``runs/``. Section 4 gives the outcome of each cover as
+it stands.
 
 1 First set
 ===========
@@ -74,7 +77,37 @@ S6    The packet start was not tied to a sample, and a start bit  serious   The 
                                                                             start bit is set on output 0 when it is formed (5.4, 5.6).
 ====  ==========================================================  ========  ==========================================================  ===============================
 
-3 Outcomes
+3 Third set
+===========
+
+The cases of the third set are given below.
+
+====  ==========================================================  ========  ==========================================================  ===============================
+Case  Failing case                                                Severity  Fix                                                         Cover
+====  ==========================================================  ========  ==========================================================  ===============================
+T1    A write of 0 to UPDATE_DELAY was stored, and the loop then  moderate  A write that leaves UPDATE_DELAY at 0 is stored as 1, and   update_delay0, model tests
+      waited at output L of every packet for an update that                 the register reads back 1 (12.5).
+      cannot arrive, until the next pulse or a clk reset.
+T2    The clear of a status bit was placed only within two clk    minor     TONE_ORDER is 1 one clk edge after its beat and             status_race
+      cycles of the write, so no run could put a set exactly in             SAMPLE_ORDER two. The clear acts at the clk edge after
+      the clear's cycle.                                                    the write's aclk edge, and a set at that edge wins (8.4).
+T3    An order error after a tracked symbol's 64th pilot          moderate  A tracked symbol whose 64th pilot was accepted before the   corner_fit, model tests
+      discarded the symbol unless its drain had started, which              error is drained with its own estimate, and the loop
+      needs its estimate (17 cycles after the pilot) and the                freezes only after its update (6.4, 7.3).
+      end of the drain before. An error within 15 cycles of the
+      pilot also froze the loop before the update arrived. The
+      model drained the symbol and applied the update.
+T4    The specification dropped an update of the earlier packet   minor     The specification was changed, not the block. An update     corner_pulse, model tests
+      that fell due after a ``sb_pkt_start`` pulse, while the               that has arrived when its output is formed is applied, and
+      block and the model applied one that had arrived. The                 the pulse only ends a wait for one that has not (7.3). The
+      model also ended a wait only for a packet whose pair K the            old rule hung on the pulse's cycle against the forming of
+      waiting output already needed.                                        each output, which a model at stream level cannot follow,
+                                                                            and those outputs are the earlier packet's tail. The
+                                                                            model now ends a wait when the pulse can come while the
+                                                                            output waits.
+====  ==========================================================  ========  ==========================================================  ===============================
+
+4 Outcomes
 ==========
 
 The outcomes rest on the runs below. The testbench and the four-state check ran
@@ -125,4 +158,8 @@ S3    passing   tone_order and clk_reset pass.
 S4    passing   fill_stress and workload pass at one lane. Two and three lanes have not been run.
 S5    passing   status_race passes.
 S6    passing   restart and workload pass.
+T1    open      update_delay0 is not yet part of the testbench run above. The model tests pass.
+T2    open      status_race is to be run again for the exact edges of section 8.4.
+T3    open      corner_fit is not yet part of the testbench run above. The model tests pass.
+T4    open      corner_pulse is not yet part of the testbench run above. The model tests pass.
 ====  ========  ====================================================================================

@@ -142,11 +142,15 @@ Offset   Name            Type  Bits     Reset         Content
 
 STATUS, NCO_WORD and FARROW_STEP are held in clk. They take the reset values
 above on a clk reset and keep their values through an aclk reset. A write of 1
-clears a STATUS bit only when ``s_axil_wstrb[0]`` is 1.
+clears a STATUS bit only when ``s_axil_wstrb[0]`` is 1. A status bit is 1 one
+clk edge after an order error is accepted on ``s_tone_`` and two edges after a
+wrong-chain beat is accepted on ``s_smp_``. The clear acts at the first clk edge
+after the aclk edge that accepts the write, and a set at that edge wins
+(specification, section 8.4).
 
-UPDATE_DELAY is stored as written, and 0 is not raised to 1. A value of 0 stops
-the FFT-bound stream at the first update of a packet (specification, section
-12.5).
+A write that leaves UPDATE_DELAY at 0 is stored as 1, so the register reads back
+1 to 7 and the FFT-bound stream never waits for an update that cannot arrive
+(specification, section 12.5).
 
 With the reset gains of 0 the loop holds the preset, so the loop is off until
 software writes its gains.
@@ -163,13 +167,17 @@ AXI4-Lite read and write of one address in one aclk cycle   the read returns the
 AXI4-Lite write address and data in separate cycles         the write waits for both, in either order
 Register-file read and write of one entry in one cycle      the read returns the old value
 SRAM read and write of one macro in one cycle               the read goes first, and the write waits in that macro's queue
-Status set and clear in one clk cycle                       the set wins, and the bit is 1
-Status clear pulse and a set one cycle later                the bit is 1 (the clear lasts one clk cycle)
+Status set at the clk edge of the clear                     the set wins, and the bit is 1
+Status set one clk edge after the clear                     the bit is 1 (the clear acts at one clk edge)
 Configuration write during a packet                         packet parameters take effect at the next packet start, IQ
                                                             coefficients within four clk cycles on a pair not defined
 NCO_LIMIT or SFO_RATIO write between pair K and output 0    the packet's preset is not defined (specification, section
                                                             12.6)
 sb_pkt_start twice before the marked pair                   the later pulse's sb_cfo and sb_nsym are used
 sb_pkt_start while a late-estimate hold is in force         the hold ends, and the new packet starts
+Tone beat out of order after a tracked symbol's 64th pilot  the symbol is drained with its estimate, and its update is
+                                                            applied before the loop freezes
 Tone beat out of order while its symbol drains              missing tones leave as zeros, and tlast closes the symbol
+Earlier packet's update due after ``sb_pkt_start``          applied if it has arrived when its output is formed, and
+                                                            otherwise not awaited and never applied
 ==========================================================  ==============================================================

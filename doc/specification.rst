@@ -348,12 +348,19 @@ needs is full, and while the bank that the next symbol needs has not drained.
 The block checks every beat against the expected index: 0 at the start of a
 symbol, then one more than the last, with ``tlast`` exactly on index 4095. A beat
 that breaks the rule sets ``STATUS.TONE_ORDER`` and ends the current symbol.
+The symbol is kept or discarded as follows.
 
-* If that symbol's drain has started, the drain finishes it: tones that were not
+* A tracked symbol whose 64th pilot was accepted before the offending beat is
+  kept. Its fit was requested at that pilot, so it receives its estimate and
+  gives its update to the loop (section 7.3) as it would without the error.
+* A reference or uncorrected symbol is kept if its drain has started (section
+  6.3).
+* Any other symbol is discarded and its bank released. A tracked symbol
+  discarded this way gives no estimate and no update.
+* The drain finishes a kept symbol with its own estimate. Tones that were not
   written leave as zeros with their indices, and ``tlast`` closes the symbol.
-* Otherwise the symbol is discarded and its bank released.
-* The packet's tracking stops: the loop is frozen (section 7.3), and tones pass
-  uncorrected until the next start mark.
+* The packet's tracking stops. No later symbol of the packet is fitted, the loop
+  is frozen (section 7.3), and tones pass uncorrected until the next start mark.
 * If the offending beat has index 0 it opens a new symbol, with its start mark if
   it has one. Otherwise beats are dropped up to the next beat with index 0.
 
@@ -458,16 +465,26 @@ D = UPDATE_DELAY and L = SYMBOL_LENGTH. Updates are applied in order.
 If at output (n + D) · L the update of symbol n has not arrived, output (n + D) · L
 and those after it wait (``m_fft_tvalid`` 0), ``STATUS.LATE_ESTIMATE`` is set, and
 output (n + D) · L leaves once the update has arrived. The block waits only for
-symbols that can still give an update: it does not wait
+updates that can still arrive. It does not wait in the cases below, and the update
+that is not awaited is never applied, nor is any later update of the packet.
 
-* for n > sb_nsym - 1 when sb_nsym is not 0; such updates are discarded;
-* once the loop is frozen by a tone order error in the packet (section 6.4): the
-  last (w, step) stays in force until the next packet start;
-* after a new packet start: the pulse of ``sb_pkt_start`` ends any wait at once
-  and discards the remaining updates of the earlier packet. Outputs of the earlier
-  packet formed between the pulse and the new packet's output 0 therefore keep
-  the (w, step) in force at the pulse, and an update of the earlier packet that
-  falls due among them is not applied.
+* For n > sb_nsym - 1 when sb_nsym is not 0. Such updates are discarded.
+* Once the loop is frozen by a tone order error in the packet (section 6.4). The
+  loop freezes only after the updates of the symbols fitted before the
+  offending beat, that is, the symbols whose 64th pilot or ``tlast`` was
+  accepted before it. Those updates are awaited and applied as above, and the
+  (w, step) in force after the last of them stays until the next packet start.
+* After a pulse of ``sb_pkt_start``. The pulse ends any wait at once, and no
+  output of the earlier packet formed after the pulse waits.
+
+The pulse does not discard updates of the earlier packet that have arrived. The
+outputs of the earlier packet that are still formed (n_k < K, section 5.4) keep
+its schedule: an update that has arrived when its output (n + D) · L is formed is
+applied there, before or after the pulse alike. The updates left at the new
+packet's output 0 are discarded. The outcome therefore depends only on whether
+the update arrives before its output, and not on the cycle of the pulse: an
+update given well ahead of its output is applied, and an update that is never
+given is not.
 
 8 Configuration and status
 ==========================
@@ -502,10 +519,35 @@ packet therefore takes effect at the next one.
 ----------
 
 The status bits are set by clk logic, held in clk and read by aclk as levels.
-Writing 1 to a bit of STATUS clears it: the write flips a toggle register in
-aclk, and clk clears the bit in the one clk cycle in which it sees the toggle
-change, within two clk cycles of the write. A set in that cycle wins over the
-clear. A read accepted after the write's response returns the cleared value.
+Every bit takes the same path from its event to the register that aclk reads.
+The clk edge after which a bit is 1 is given below, counted from the clk edge E
+that accepts the beat that sets it.
+
+=================  ===========================================  ======================
+Bit                Event                                        Bit is 1 after edge
+=================  ===========================================  ======================
+TONE_ORDER         ``s_tone_`` beat that breaks the order rule  E + 1
+SAMPLE_ORDER       ``s_smp_`` beat of the wrong chain           E + 2
+LATE_ESTIMATE      start of a wait for an update (section 7.3)  before the waiting
+                                                                output leaves
+=================  ===========================================  ======================
+
+A read returns the bits as they stand before the aclk edge that accepts its
+address. A bit that is 1 after clk edge E + 1 is therefore returned by a read
+accepted at the first aclk edge after E + 1, which is E + 2 when aclk rises at E
+and E + 3 otherwise. A read accepted at E + 1 or earlier returns the value
+before the event.
+
+Writing 1 to a bit of STATUS clears it. The write flips a toggle register in
+aclk, and clk clears the bit when it sees the toggle change. With A the clk edge
+at which the aclk edge that accepts the write rises, the bit is cleared at clk
+edge A + 1, and at that edge alone. A set at edge A + 1 wins over the clear, so
+the bit is 1 after it. For TONE_ORDER that is an order error accepted at edge A,
+the edge of the write, and for SAMPLE_ORDER a wrong-chain beat accepted at edge
+A - 1. A set at edge A or earlier is cleared, and a set at edge A + 2 or later
+is kept. A read accepted at aclk edge A + 2 or later, which includes every read
+accepted after the write's response, returns the cleared value unless a later
+event has set the bit again.
 
 9 Units
 =======
@@ -815,14 +857,10 @@ written separately.
 12.5 UPDATE_DELAY of 0
 ----------------------
 
-UPDATE_DELAY is stored as written, so 0 is kept and is not raised to 1. The loop
-then expects the update of symbol n at output n · L of the packet, the first
-output of symbol n itself, before any of that symbol's samples have left for the
-FFT. That update cannot arrive, so output L waits as in section 7.3.
-``m_fft_tvalid`` stays 0, ``STATUS.LATE_ESTIMATE`` is set, and ``s_smp_tready``
-falls to 0 once the sample history is full. The wait ends only at the next pulse of ``sb_pkt_start``, which
-discards the packet's remaining updates, or at a clk reset. With ``sb_nsym`` = 1
-no update is awaited, and nothing waits.
+This limit is resolved. A write that leaves bits 2 to 0 of UPDATE_DELAY at 0 is
+stored as 1, and the register reads back 1. The loop never expects the update of
+symbol n at the first output of symbol n itself, so the value that the register
+table calls illegal no longer stops the FFT-bound stream.
 
 12.6 Preset window
 ------------------
