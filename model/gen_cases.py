@@ -311,43 +311,176 @@ def mask(value, bits):
     return value & ((1 << bits) - 1)
 
 
-def write_case(result, folder):
-    case, regs = result["case"], result["regs"]
-    nsym, delay = case["nsym"], case["delay"]
+def write_files(folder, params, beats, outputs, tone_beats, entries, gate):
     folder.mkdir(parents=True, exist_ok=True)
-
-    smp = [(chain << 24) | (mask(q, 12) << 12) | mask(i, 12) for chain, i, q in result["beats"]]
+    smp = [(chain << 24) | (mask(q, 12) << 12) | mask(i, 12) for chain, i, q in beats]
     fft = [(start << 29) | (chain << 28) | (mask(q, 14) << 14) | mask(i, 14)
-           for output in result["outputs"] for start, chain, i, q in output.beats()]
+           for output in outputs for start, chain, i, q in output.beats()]
     tone = [(last << 90) | (start << 89) | (pilot << 88) | (index << 76)
             | (mask(t1[1], 19) << 57) | (mask(t1[0], 19) << 38)
             | (mask(t0[1], 19) << 19) | mask(t0[0], 19)
-            for index, start, pilot, last, t0, t1 in result["tone_beats"]]
+            for index, start, pilot, last, t0, t1 in tone_beats]
     det = [(chain << 44) | (index << 32) | (mask(q, 16) << 16) | mask(i, 16)
-           for chain, index, i, q in result["entries"]]
-    gate = [2 * (result["first"] + j * SYMBOL_LENGTH + SYMBOL_LENGTH - FFT_BACKOFF)
-            for j in range(nsym)]
+           for chain, index, i, q in entries]
 
-    packet_outputs = len(result["outputs"]) - result["first"]
-    landed = sum(1 for n in range(1, nsym) if (n + delay) * SYMBOL_LENGTH < packet_outputs)
-
-    params = [0] * 32
-    params[0:8] = [len(smp), len(fft), len(tone), len(det), case["pair"],
-                   mask(result["sb_cfo"], 24), nsym, nsym]
-    params[8:19] = [regs[name] for name in ("IQ0", "IQ1", "SYMBOL_LENGTH", "UPDATE_DELAY",
-                                            "PILOT_MEAN", "LSQ_SLOPE_GAIN", "LSQ_PHASE_GAIN",
-                                            "CFO_GAIN", "SFO_GAIN", "NCO_LIMIT", "SFO_RATIO")]
-    params[19] = landed
-    params[20] = mask(round(case["ppm"] * 1000), 32)
-    params[21] = mask(round(case["ppm"] * 1e-6 * CARRIER_HZ), 32)
-
+    params = [len(smp), len(fft), len(tone), len(det)] + list(params)
+    params += [0] * (32 - len(params))
     write_hex(folder / "params.hex", params, 8)
     write_hex(folder / "smp_in.hex", smp, 7)
     write_hex(folder / "fft_out.hex", fft, 8)
     write_hex(folder / "tone_in.hex", tone, 23)
     write_hex(folder / "det_out.hex", det, 12)
     write_hex(folder / "tone_gate.hex", gate, 8)
+
+
+def register_words(regs):
+    return [regs[name] for name in ("IQ0", "IQ1", "SYMBOL_LENGTH", "UPDATE_DELAY", "PILOT_MEAN",
+                                    "LSQ_SLOPE_GAIN", "LSQ_PHASE_GAIN", "CFO_GAIN", "SFO_GAIN",
+                                    "NCO_LIMIT", "SFO_RATIO")]
+
+
+def write_case(result, folder):
+    case, regs = result["case"], result["regs"]
+    nsym, delay = case["nsym"], case["delay"]
+    gate = [2 * (result["first"] + j * SYMBOL_LENGTH + SYMBOL_LENGTH - FFT_BACKOFF)
+            for j in range(nsym)]
+
+    packet_outputs = len(result["outputs"]) - result["first"]
+    landed = sum(1 for n in range(1, nsym) if (n + delay) * SYMBOL_LENGTH < packet_outputs)
+
+    params = [case["pair"], mask(result["sb_cfo"], 24), nsym, nsym] + register_words(regs)
+    params += [landed, mask(round(case["ppm"] * 1000), 32),
+               mask(round(case["ppm"] * 1e-6 * CARRIER_HZ), 32)]
+    write_files(folder, params, result["beats"], result["outputs"], result["tone_beats"],
+                result["entries"], gate)
     return landed
+
+
+# ----------------------------------------------------------------------------
+# Corner cases
+# ----------------------------------------------------------------------------
+
+# A corner case takes the samples and tones of a channel case with a short
+# symbol length, so that its run stays short. Its tones do not follow from its
+# own outputs. The testbench sends them as fast as the block takes them, so the
+# update of symbol 1 arrives more than 3,000 cycles before its output.
+#
+# In corner_pulse only the update's own output and the next one belong to the
+# first packet and follow the pulse. An odd L with D = 2 puts the update on an
+# odd output, whose base leaves room for that next output, and full-scale CFO
+# gains with the widest NCO_LIMIT make the update move both outputs.
+CORNERS = {
+    "update_delay0": dict(source="plus40_3sym", symbols=2, nsym=2, length=1536, delay=1,
+                          outputs=2 * 1536 + 512),
+    "corner_fit":    dict(source="plus40_3sym", symbols=3, nsym=3, length=1536, delay=1,
+                          outputs=3 * 1536 + 256, error=1),
+    "corner_pulse":  dict(source="plus40_3sym", symbols=2, nsym=2, length=1029, delay=2,
+                          outputs=512, second_nsym=1,
+                          registers=dict(CFO_GAIN=0x7FFF7FFF, NCO_LIMIT=0xFFFFFF)),
+}
+
+
+def last_pilot(tone_beats, symbol):
+    flagged = [k for k in range(FFT_SIZE) if tone_beats[symbol * FFT_SIZE + k][2]]
+    return flagged[ptu.PILOTS_PER_CHAIN - 1] if len(flagged) >= ptu.PILOTS_PER_CHAIN else FFT_SIZE - 1
+
+
+def packet_starts(outputs):
+    return [index for index, output in enumerate(outputs) if output.start]
+
+
+def run_corner(name, corner, source):
+    """One corner case from the result of its channel case.
+
+    corner_fit skips the index after the 64th pilot of symbol 1, so the next
+    beat breaks the order while the fit is under way. corner_pulse adds a second
+    packet whose pair K is two pairs past the base of the first packet's output
+    (1 + D) L, where its update 1 falls due, so that output is formed after the
+    pulse.
+    """
+    regs = dict(source["regs"], SYMBOL_LENGTH=corner["length"], UPDATE_DELAY=corner["delay"],
+                **corner.get("registers", {}))
+    pair, sb_cfo = source["case"]["pair"], mask(source["sb_cfo"], 24)
+    due = (1 + corner["delay"]) * corner["length"]
+
+    # tone side
+    tone_beats = source["tone_beats"][:corner["symbols"] * FFT_SIZE]
+    sent, error_symbol, skipped = list(tone_beats), corner.get("error", 0), 0
+    if error_symbol:
+        skipped = last_pilot(tone_beats, error_symbol) + 1
+        del sent[error_symbol * FFT_SIZE + skipped]
+    entries, updates, side = ptu.tone_side(sent, regs)
+    if side.tone_order != bool(error_symbol) or not updates or updates[0][0] != 1:
+        raise RuntimeError(f"{name}: tone side gave no update of symbol 1 or a wrong order status")
+    packets = [ptu.Packet(pair, sb_cfo, corner["nsym"],
+                          [(phase, slope) for _, phase, slope in updates], side.frozen)]
+
+    # second packet
+    beats = source["beats"]
+    second_pair, second_cfo = 0, mask(-source["sb_cfo"], 24)
+    if "second_nsym" in corner:
+        alone = ptu.fft_stream(beats, packets, regs)
+        first = packet_starts(alone)[0]
+        before = (pair << 30) + sum(o.step for o in alone[first + 1:first + due])
+        bases = {ptu.farrow_position(before + output.step)[0]
+                 for output in alone[first + due - 1:first + due + 1]}
+        if len(bases) != 1:
+            raise RuntimeError(f"{name}: the update moves the base of output {due}")
+        second_pair = bases.pop() + 2
+        packets.append(ptu.Packet(second_pair, second_cfo, corner["second_nsym"]))
+
+    # trim the input so the case ends with the last packet's outputs
+    outputs = ptu.fft_stream(beats, packets, regs)
+    starts = packet_starts(outputs)
+    end = starts[-1] + corner["outputs"]
+    if len(starts) != len(packets) or len(outputs) < end:
+        raise RuntimeError(f"{name}: the outputs stop early")
+    position = (packets[-1].pair << 30) + sum(o.step for o in outputs[starts[-1] + 1:end])
+    base, _ = ptu.farrow_position(position)
+    beats = beats[:2 * (base + 3)]
+    final = ptu.fft_stream(beats, packets, regs)
+    if len(final) != end or any(a.samples != b.samples or a.start != b.start
+                                for a, b in zip(final, outputs)):
+        raise RuntimeError(f"{name}: trimmed run differs from the full one")
+
+    # update 1 alone changes (w, step), at its own output
+    first = starts[0]
+    changes = [index for index in range(first + 1, end) if not final[index].start and
+               (final[index].word, final[index].step) != (final[index - 1].word, final[index - 1].step)]
+    if changes != [first + due] or final[first + due].packet_output != due:
+        raise RuntimeError(f"{name}: (w, step) changes at outputs {changes}, expected {first + due} alone")
+    if second_pair and starts[1] - (first + due) not in (1, 2):
+        raise RuntimeError(f"{name}: output {due} is not among the last before the second packet")
+
+    # the outputs must tell the update from its absence
+    withheld = [ptu.Packet(pair, sb_cfo, corner["nsym"], [], True)] + packets[1:]
+    moved = [index for index, output in enumerate(ptu.fft_stream(beats, withheld, regs)[:end])
+             if output.samples != final[index].samples]
+    if not moved or moved[0] < first + due or (second_pair and moved[0] >= starts[1]):
+        raise RuntimeError(f"{name}: update 1 changes no output of its own packet from output {due} on")
+
+    params = [pair, sb_cfo, corner["nsym"], corner["symbols"]] + register_words(regs)
+    params += [len(changes), mask(round(source["case"]["ppm"] * 1000), 32),
+               mask(round(source["case"]["ppm"] * 1e-6 * CARRIER_HZ), 32)]
+    params += [error_symbol, skipped, second_pair, second_cfo if second_pair else 0,
+               corner.get("second_nsym", 0)]
+    return dict(params=params, beats=beats, outputs=final, tone_beats=tone_beats, entries=entries,
+                first=first, due=due, second_pair=second_pair, skipped=skipped,
+                moved=sum(1 for index in moved if not second_pair or index < starts[1]))
+
+
+def write_corner(name, result, folder):
+    write_files(folder, result["params"], result["beats"], result["outputs"], result["tone_beats"],
+                result["entries"], [0] * (len(result["tone_beats"]) // FFT_SIZE))
+    size = sum(path.stat().st_size for path in folder.glob("*.hex"))
+    print(f"{name}: {size / 1e6:.2f} MB, {len(result['beats'])} sample beats, "
+          f"{len(result['outputs'])} outputs, {len(result['entries'])} detector entries")
+    print(f"  update 1 in force from output {result['first'] + result['due']} "
+          f"(packet output {result['due']}), {result['moved']} outputs of its packet moved by it")
+    if result["skipped"]:
+        print(f"  index {result['skipped']} of symbol 1 skipped")
+    if result["second_pair"]:
+        print(f"  second packet at pair {result['second_pair']}")
 
 
 # ----------------------------------------------------------------------------
@@ -443,14 +576,22 @@ def main():
                         help="white noise, for analysis runs only")
     parser.add_argument("--linewidth-hz", type=float, default=PHASE_NOISE_LINEWIDTH_HZ,
                         help="phase noise, for analysis runs only")
-    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("cases", nargs="*", default=list(CASES) + list(CORNERS))
     args = parser.parse_args()
     SNR_DB, PHASE_NOISE_LINEWIDTH_HZ = args.snr_db, args.linewidth_hz
 
+    results = {}
     for name in args.cases:
+        if name in CORNERS:
+            source = CORNERS[name]["source"]
+            if source not in results:
+                results[source] = run_case(source, CASES[source])
+            write_corner(name, run_corner(name, CORNERS[name], results[source]), args.out / name)
+            continue
         if name not in CASES:
             parser.error(f"unknown case {name}")
         result = run_case(name, CASES[name])
+        results[name] = result
         folder = args.out / name
         landed = write_case(result, folder)
         report(name, result, landed, folder)

@@ -16,7 +16,8 @@ sys.path.insert(0, str(ROOT / "model"))
 
 import ptu_model as ptu  # noqa: E402
 
-CASE_NAMES = ("plus40_3sym", "minus40_3sym", "plus40_6sym", "minus40_6sym", "late_6sym", "late_7sym")
+CASE_NAMES = ("plus40_3sym", "minus40_3sym", "plus40_6sym", "minus40_6sym", "late_6sym", "late_7sym",
+              "update_delay0", "corner_fit", "corner_pulse")
 CASE_FILES = ("params.hex", "smp_in.hex", "fft_out.hex", "tone_in.hex", "det_out.hex",
               "tone_gate.hex")
 
