@@ -48,7 +48,8 @@
       "+test=status_race",
       "+test=restart",
       "+test=fill_stress",
-      "+test=axi"
+      "+test=axi",
+      "+test=update_delay0,corner_pulse,corner_fit"
     ]
   },
   "spec": "doc/specification.rst",

@@ -27,13 +27,14 @@ module koheru_ptu_tb;
 
     localparam logic [31:0] ID_VALUE = 32'h4B50_5455;
 
-    localparam logic [11:0] A_ID          = 12'h000;
-    localparam logic [11:0] A_CONFIG      = 12'h004;
-    localparam logic [11:0] A_STATUS      = 12'h008;
-    localparam logic [11:0] A_IQ0         = 12'h010;
-    localparam logic [11:0] A_SFO_RATIO   = 12'h040;
-    localparam logic [11:0] A_NCO_WORD    = 12'h044;
-    localparam logic [11:0] A_FARROW_STEP = 12'h048;
+    localparam logic [11:0] A_ID           = 12'h000;
+    localparam logic [11:0] A_CONFIG       = 12'h004;
+    localparam logic [11:0] A_STATUS       = 12'h008;
+    localparam logic [11:0] A_IQ0          = 12'h010;
+    localparam logic [11:0] A_UPDATE_DELAY = 12'h024;
+    localparam logic [11:0] A_SFO_RATIO    = 12'h040;
+    localparam logic [11:0] A_NCO_WORD     = 12'h044;
+    localparam logic [11:0] A_FARROW_STEP  = 12'h048;
 
     localparam logic [31:0] TONE_ORDER    = 32'h1;
     localparam logic [31:0] LATE_ESTIMATE = 32'h2;
@@ -364,7 +365,8 @@ module koheru_ptu_tb;
         if (n_smp[slot] <= 0 || n_smp[slot] >= SMP_DEPTH || n_fft[slot] <= 0 || n_fft[slot] >= FFT_DEPTH ||
             n_tone[slot] >= TONE_DEPTH || n_det[slot] >= DET_DEPTH || n_sym[slot] >= GATE_DEPTH)
             abort($sformatf("%s: counts out of the bench's range", name));
-        if (n_tone[slot] != n_sym[slot] * TONES || n_det[slot] != n_sym[slot] * 2 * TONES)
+        if (n_tone[slot] != n_sym[slot] * TONES || n_det[slot] % (2 * TONES) != 0 ||
+            n_det[slot] > n_sym[slot] * 2 * TONES)
             abort($sformatf("%s: %0d tone lines and %0d detector lines do not make %0d whole symbols",
                             name, n_tone[slot], n_det[slot], n_sym[slot]));
         if (case_k[slot] < 1 || 2 * case_k[slot] + 1 >= n_smp[slot])
@@ -469,6 +471,13 @@ module koheru_ptu_tb;
     longint      rate_from           = -1;
     longint      rate_to             = -1;
     longint      rate_beats          = 0;
+    int          second_after        = -1;
+    logic [23:0] second_cfo          = '0;
+    logic [11:0] second_nsym         = '0;
+    longint      pulse_edge          = 0;
+    longint      probe_at            = -1;
+    bit          probe_in_flight     = 0;
+    longint      smp_probe_edge      = 0;
 
     // FFT sink
     int     fft_ready_mode  = 0;
@@ -494,6 +503,9 @@ module koheru_ptu_tb;
     int     gap_run         = 0;
     int     gaps            = 0;
     int     gap_longest     = 0;
+    int     fft_watch_line  = -1;
+    int     fft_mismatches  = 0;
+    longint fft_watch_edge  = 0;
 
     // tone source
     tone_op_t tone_q[$];
@@ -518,6 +530,7 @@ module koheru_ptu_tb;
     bit          det_in_symbol                 = 0;
     int          det_symbol_beats              = 0;
     int          det_checked                   = 0;
+    int          det_mismatches                = 0;
     longint      det_first_valid [MAX_SYMBOLS] = '{default: 0};
     longint      det_last_edge [MAX_SYMBOLS]   = '{default: 0};
     bit          det_stalled [MAX_SYMBOLS]     = '{default: 0};
@@ -540,7 +553,7 @@ module koheru_ptu_tb;
         bit          ready_to_send;
 
         if (cycle > max_cycles)
-            abort($sformatf("watchdog: run longer than %0d cycles", max_cycles));
+            abort($sformatf("watchdog: cycle limit of the run reached at edge %0d", max_cycles));
         if (!traffic_done() && cycle - last_progress > STALL_LIMIT)
             abort($sformatf("watchdog: no beat moved for %0d cycles (samples %0d/%0d, FFT %0d/%0d, tones left %0d, entries left %0d)",
                             STALL_LIMIT, smp_next, smp_end, fft_idx, fft_end, tone_q.size(), det_q.size()));
@@ -550,7 +563,12 @@ module koheru_ptu_tb;
         smp_history = {smp_history[2:0], handshake};
         if (smp_no_wait && !stream_hold && s_smp_tvalid && s_smp_tready !== 1'b1)
             fail("s_smp_tready was 0 for an offered sample with m_fft_tready at 1");
-        if (handshake) begin
+        if (handshake && probe_in_flight) begin
+            last_progress   = cycle;
+            smp_probe_edge  = cycle;
+            probe_in_flight = 1'b0;
+            probe_at        = -1;
+        end else if (handshake) begin
             last_progress = cycle;
             if (smp_accepted == 0)
                 smp_first_edge = cycle;
@@ -566,9 +584,18 @@ module koheru_ptu_tb;
             end
             smp_in_flight = 1'b0;
         end
-        if (stream_hold || !smp_enable) begin
-            smp_in_flight = 1'b0;
-            s_smp_tvalid <= 1'b0;
+        if (!stream_hold && !smp_enable && probe_at >= 0 && cycle + 1 >= probe_at) begin
+            // wrong-chain beat at a planned edge, between packets
+            if (!probe_in_flight) begin
+                s_smp_tdata     <= 24'hA5_C396;
+                s_smp_tuser     <= 1'b1;
+                s_smp_tvalid    <= 1'b1;
+                probe_in_flight = 1'b1;
+            end
+        end else if (stream_hold || !smp_enable) begin
+            smp_in_flight   = 1'b0;
+            probe_in_flight = 1'b0;
+            s_smp_tvalid    <= 1'b0;
         end else if (!smp_in_flight) begin
             if ($countones(smp_history) <= 3 && smp_inject_before >= 0 && smp_next == smp_inject_before) begin
                 s_smp_tdata         <= 24'h5A_3C96;
@@ -603,6 +630,13 @@ module koheru_ptu_tb;
             sb_nsym      <= pulse_nsym;
             pulse_stage  = 0;
             pulse_after  = -1;
+            pulse_edge   = cycle + 1;
+            if (second_after >= 0) begin
+                pulse_after  = second_after;
+                pulse_cfo    = second_cfo;
+                pulse_nsym   = second_nsym;
+                second_after = -1;
+            end
         end
 
         // FFT sink
@@ -639,10 +673,17 @@ module koheru_ptu_tb;
                     fft_expected = fft_mem[fft_slot*FFT_DEPTH + fft_idx][29:0];
                     if (fft_idx < fft_check_end) begin
                         fft_checked++;
-                        if (fft_beat !== fft_expected)
+                        if (fft_beat !== fft_expected) begin
+                            fft_mismatches++;
+                            if (fft_mismatches == 1 && errors >= 25)
+                                $display("[%0d] first FFT mismatch at %s fft_out.hex line %0d: got %h, expected %h",
+                                         cycle, case_name[fft_slot], fft_idx, fft_beat, fft_expected);
                             fail($sformatf("%s fft_out.hex line %0d: got %h, expected %h",
                                            case_name[fft_slot], fft_idx, fft_beat, fft_expected));
+                        end
                     end
+                    if (fft_idx == fft_watch_line)
+                        fft_watch_edge = cycle;
                     fft_idx++;
                     if (fft_idx == fft_end && fft_splice) begin
                         fft_splice   = 1'b0;
@@ -803,6 +844,12 @@ module koheru_ptu_tb;
                 else begin
                     expected = det_q.pop_front();
                     det_checked++;
+                    if (entry !== expected) begin
+                        det_mismatches++;
+                        if (det_mismatches == 1 && errors >= 25)
+                            $display("[%0d] first detector mismatch at entry %0d: got %h, expected %h", cycle,
+                                     det_checked - 1, entry, expected);
+                    end
                     if (entry !== expected)
                         fail($sformatf("detector entry %0d (lane %0d): got chain %0d index %0d data %h, expected chain %0d index %0d data %h",
                                        det_checked - 1, l, entry[44], entry[43:32], entry[31:0],
@@ -1179,7 +1226,8 @@ module koheru_ptu_tb;
         while (!traffic_done())
             sync();
         wait_cycles(200);
-        note($sformatf("%s done: %0d FFT beats and %0d detector entries compared", what, fft_checked, det_checked));
+        note($sformatf("%s done: %0d FFT beats and %0d detector entries compared, %0d and %0d differ", what,
+                       fft_checked, det_checked, fft_mismatches, det_mismatches));
     endtask
 
     task automatic wait_until_fft(input longint beats);
@@ -1521,6 +1569,117 @@ module koheru_ptu_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Corner runs
+    // ------------------------------------------------------------------------
+
+    // Symbol 0 opens once the packet's output 0 has left, and every later beat
+    // follows one cycle after the one before. Where the case skips an index, the
+    // beat after it comes four cycles after the last pilot.
+    task automatic start_corner(input int slot);
+        int error_sym = param(slot, 22);
+        int skipped   = param(slot, 23);
+
+        sync();
+        arm_fft(slot);
+        for (int j = 0; j < n_sym[slot]; j++)
+            for (int k = 0; k < TONES; k++) begin
+                logic [1:0] mark = MARK_NONE;
+                int         gap  = 1;
+                if (error_sym != 0 && j == error_sym && k == skipped)
+                    continue;
+                if (error_sym != 0 && j == error_sym && k == last_pilot_k[slot*GATE_DEPTH + j])
+                    mark = MARK_LAST_PILOT;
+                if (error_sym != 0 && j == error_sym && k == skipped + 1) begin
+                    mark = MARK_PROBE;
+                    gap  = 4;
+                end
+                push_tone(case_tone(slot, j, k), j == 0 && k == 0 ? fft_first[slot] + 2 : -1, 0, gap, 0, -1, j,
+                          mark);
+            end
+        for (int i = 0; i < n_det[slot]; i++)
+            det_q.push_back(det_mem[slot*DET_DEPTH + i][44:0]);
+        smp_no_wait = 1'b1;
+        arm_samples(slot, 0, 1'b0);
+    endtask
+
+    task automatic finish_corner(input string what, input logic [31:0] status);
+        wait_traffic(what);
+        if (fft_count != n_fft[0])
+            fail($sformatf("%0d FFT beats, %0d expected", fft_count, n_fft[0]));
+        expect_status(status, {"after ", what});
+    endtask
+
+    // UPDATE_DELAY is written 0 in place of the case's value, which is the 1
+    // that the register then stores
+    task automatic run_update_delay0();
+        load_case(0, "update_delay0");
+        if (param(0, 11) != 1)
+            abort("update_delay0: the case must be generated with UPDATE_DELAY 1");
+        for (int r = 0; r < NREGS; r++)
+            if (RW_ADDR[r] != A_UPDATE_DELAY)
+                axi_write(RW_ADDR[r], param(0, 8 + r));
+
+        // writes that leave bits 2 to 0 at 0
+        axi_write(A_UPDATE_DELAY, 32'd5);
+        expect_reg(A_UPDATE_DELAY, 32'd5, "UPDATE_DELAY written 5");
+        axi_write(A_UPDATE_DELAY, 32'd8);
+        expect_reg(A_UPDATE_DELAY, 32'd1, "UPDATE_DELAY written 8");
+        axi_write(A_UPDATE_DELAY, 32'd6);
+        axi_write(A_UPDATE_DELAY, 32'd0);
+        expect_reg(A_UPDATE_DELAY, 32'd1, "UPDATE_DELAY written 0");
+        check_registers(0, "after configuration");
+
+        start_corner(0);
+        finish_corner("update_delay0", 0);
+    endtask
+
+    task automatic run_corner_fit();
+        int error_sym;
+        int window;
+
+        load_case(0, "corner_fit");
+        error_sym = param(0, 22);
+        if (error_sym < 1 || error_sym >= n_sym[0] || param(0, 23) != last_pilot_k[error_sym] + 1 ||
+            last_pilot_k[error_sym] + 2 >= TONES)
+            abort("corner_fit: the case must skip the index after the 64th pilot of a tracked symbol");
+        configure(0);
+        start_corner(0);
+
+        while (probe_edge == 0)
+            sync();
+        window = int'(probe_edge - last_pilot_edge[error_sym]);
+        note($sformatf("offending beat accepted %0d cycles after the 64th pilot", window));
+        if (last_pilot_edge[error_sym] == 0 || window < 1 || window > 8)
+            fail($sformatf("offending beat %0d cycles after the 64th pilot, not inside the fit", window));
+        finish_corner("corner_fit", TONE_ORDER);
+    endtask
+
+    // The earlier packet's output (1 + D) L needs pair K of the new packet, so
+    // it is formed after the pulse, and its update has long arrived.
+    task automatic run_corner_pulse();
+        int due_line;
+
+        load_case(0, "corner_pulse");
+        if (param(0, 24) <= case_k[0] || param(0, 19) != 1)
+            abort("corner_pulse: the case needs a second packet and one update in force");
+        configure(0);
+        due_line       = fft_first[0] + 2 * (1 + param(0, 11)) * param(0, 10);
+        fft_watch_line = due_line;
+        start_corner(0);
+        second_after = 2 * (param(0, 24) - 1);
+        second_cfo   = param(0, 25);
+        second_nsym  = param(0, 26);
+        finish_corner("corner_pulse", 0);
+
+        note($sformatf("second pulse at edge %0d, output %0d of the first packet left at edge %0d", pulse_edge,
+                       (due_line - fft_first[0]) / 2, fft_watch_edge));
+        if (fft_starts != 2)
+            fail($sformatf("%0d start marks on m_fft_, 2 expected", fft_starts));
+        if (fft_watch_edge == 0 || fft_watch_edge <= pulse_edge)
+            fail("the output of the first packet's update left before the second pulse");
+    endtask
+
+    // ------------------------------------------------------------------------
     // Status race
     // ------------------------------------------------------------------------
 
@@ -1555,14 +1714,63 @@ module koheru_ptu_tb;
         return edge_no % 2 == 1 ? edge_no : edge_no + 1;
     endfunction
 
-    task automatic run_status_race();
-        int          offsets [9] = '{-10, -4, -3, -2, -1, 0, 1, 2, 3};
-        int          actual  [9];
-        bit          kept    [9];
-        longint      target;
+    // An event at clk edge A + offset against a write-1-to-clear accepted at
+    // aclk edge A, with a read accepted at A + 2 and one after the dust has
+    // settled. A tone order error at E sets its bit after edge E + 1, a
+    // wrong-chain beat after E + 2. The clear acts at A + 1 and loses to a set
+    // there, and a read returns the bits as they stood before its edge.
+    task automatic race_step(input logic [31:0] bit_mask, input int offset);
+        longint      clear_edge = next_aclk_edge(40);
+        longint      event_edge = clear_edge + offset;
+        longint      set_edge   = event_edge + (bit_mask == TONE_ORDER ? 1 : 2);
         longint      accepted;
-        logic [31:0] data;
-        int          first_kept;
+        logic [31:0] early;
+        logic [31:0] late;
+        logic [31:0] early_expected = set_edge == clear_edge + 1 ? bit_mask : 32'h0;
+        logic [31:0] late_expected  = set_edge >= clear_edge + 1 ? bit_mask : 32'h0;
+        string       what;
+
+        what = $sformatf("%0s at the clear's edge %0s%0d", bit_mask == TONE_ORDER ? "order error" : "wrong-chain beat",
+                         offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+        if (bit_mask == TONE_ORDER)
+            race_error(event_edge);
+        else
+            probe_at = event_edge;
+        fork
+            axi_write_full(A_STATUS, bit_mask, 4'hF, 0, 0, 0, clear_edge - 2);
+            axi_read_full(A_STATUS, early, 0, clear_edge);
+        join
+        if (bit_mask == TONE_ORDER) begin
+            while (tone_q.size() != 0 || tone_busy)
+                sync();
+            accepted = tone_last_edge;
+        end else begin
+            while (probe_at >= 0)
+                sync();
+            accepted = smp_probe_edge;
+        end
+        if (accepted != event_edge || axi_accept_edge != clear_edge || axi_read_edge != clear_edge + 2)
+            fail($sformatf("%s: event, clear and read at edges %0d, %0d and %0d, planned %0d, %0d and %0d", what,
+                           accepted, axi_accept_edge, axi_read_edge, event_edge, clear_edge, clear_edge + 2));
+        wait_cycles(24);
+        axi_read(A_STATUS, late);
+        note($sformatf("%s: STATUS reads %h at the clear's edge +2 and %h later", what, early, late));
+        if (early !== early_expected)
+            fail($sformatf("%s: STATUS read at the clear's edge +2 returned %h, expected %h", what, early,
+                           early_expected));
+        if (late !== late_expected)
+            fail($sformatf("%s: STATUS reads %h after the race, expected %h", what, late, late_expected));
+        if (late != 0) begin
+            clear_status(late);
+            expect_status(0, {"after ", what, " and a further clear"});
+        end
+        if (bit_mask == TONE_ORDER)
+            race_settle();
+    endtask
+
+    task automatic run_status_race();
+        int tone_offsets   [3] = '{-1, 0, 1};
+        int sample_offsets [4] = '{-3, -2, -1, 0};
 
         sync();
         race_open = 0;
@@ -1570,50 +1778,10 @@ module koheru_ptu_tb;
         race_settle();
         expect_status(0, "after the clk reset");
 
-        // an error accepted on either clk edge of an aclk cycle
-        for (int phase = 0; phase < 2; phase++) begin
-            target = next_aclk_edge(20) + phase;
-            race_error(target);
-            while (tone_q.size() != 0 || tone_busy)
-                sync();
-            if (tone_last_edge != target)
-                fail($sformatf("order error beat accepted at edge %0d, planned %0d", tone_last_edge, target));
-            wait_cycles(24);
-            expect_status(TONE_ORDER, $sformatf("after an error on clk phase %0d", phase));
-            clear_status(TONE_ORDER);
-            expect_status(0, "after write-1-to-clear");
-            race_settle();
-        end
-
-        // error beat against the clear, swept across the clear's cycle
-        for (int p = 0; p < 9; p++) begin
-            target = next_aclk_edge(30);
-            race_error(target + offsets[p]);
-            axi_write_full(A_STATUS, TONE_ORDER, 4'hF, 0, 0, 0, target - 2);
-            accepted = axi_accept_edge;
-            while (tone_q.size() != 0 || tone_busy)
-                sync();
-            wait_cycles(24);
-            axi_read(A_STATUS, data);
-            actual[p] = int'(tone_last_edge - accepted);
-            kept[p]   = data[0];
-            note($sformatf("error beat %0d clk edges after the clear's acceptance: TONE_ORDER %0d", actual[p], kept[p]));
-            race_settle();
-        end
-
-        first_kept = 99;
-        for (int p = 0; p < 9; p++) begin
-            if (kept[p] && actual[p] < first_kept)
-                first_kept = actual[p];
-            if (actual[p] >= 2 && !kept[p])
-                fail($sformatf("an error %0d clk edges after the clear was lost", actual[p]));
-        end
-        for (int p = 0; p < 9; p++)
-            if (!kept[p] && actual[p] > first_kept)
-                fail($sformatf("outcome not monotonic: cleared at offset %0d, set at offset %0d", actual[p], first_kept));
-        if (kept[0])
-            fail("an error 10 clk edges before the clear survived it");
-        note($sformatf("first kept offset %0d", first_kept));
+        foreach (tone_offsets[i])
+            race_step(TONE_ORDER, tone_offsets[i]);
+        foreach (sample_offsets[i])
+            race_step(SAMPLE_ORDER, sample_offsets[i]);
 
         // close the open symbol with an out-of-order index
         begin
@@ -1891,46 +2059,146 @@ module koheru_ptu_tb;
     // Main
     // ------------------------------------------------------------------------
 
-    initial begin : main
-        int seed;
+    function automatic longint run_limit(input string name);
+        case (name)
+            "workload", "minus40":                          return 200000;
+            "exit3", "clk_reset", "tone_order", "restart",
+            "fill_stress":                                  return 260000;
+            "late":                                         return 300000;
+            "aclk_reset":                                   return 120000;
+            "status_race", "corner_fit":                    return 60000;
+            "axi", "update_delay0", "corner_pulse":         return 40000;
+            default:                                        return 0;
+        endcase
+    endfunction
 
-        if (!$value$plusargs("test=%s", test_name))
-            test_name = "workload";
+    // the state that one run leaves to the next one of the same entry
+    task automatic clear_bench();
+        stream_hold       = 1'b1;
+        last_progress     = cycle;
+        smp_enable        = 1'b0;
+        smp_next          = 0;
+        smp_end           = 0;
+        smp_inject_before = -1;
+        smp_in_flight     = 1'b0;
+        smp_history       = '0;
+        smp_accepted      = 0;
+        smp_no_wait       = 1'b0;
+        pulse_after       = -1;
+        pulse_stage       = 0;
+        second_after      = -1;
+        pulse_edge        = 0;
+        probe_at          = -1;
+        probe_in_flight   = 1'b0;
+        smp_probe_edge    = 0;
+        rate_from         = -1;
+        rate_to           = -1;
+        rate_beats        = 0;
+
+        fft_ready_mode  = 0;
+        fft_idx         = 0;
+        fft_end         = 0;
+        fft_check_end   = 0;
+        fft_splice      = 1'b0;
+        fft_skipping    = 1'b0;
+        fft_junk        = 0;
+        fft_checked     = 0;
+        fft_count       = 0;
+        fft_pkt_beats   = 0;
+        fft_start_count = 0;
+        fft_starts      = 0;
+        fft_free_tail   = 1'b0;
+        fft_tail_beats  = 0;
+        fft_watch_line  = -1;
+        fft_watch_edge  = 0;
+        fft_mismatches  = 0;
+        gap_watch       = 1'b0;
+        gap_run         = 0;
+        gaps            = 0;
+        gap_longest     = 0;
+
+        tone_q.delete();
+        tone_busy       = 1'b0;
+        tone_gate_edge  = -1;
+        tone_last_edge  = 0;
+        tone_accepted   = 0;
+        tone_no_wait    = 1'b0;
+        tail_no_wait    = 1'b0;
+        last_pilot_edge = '{default: 0};
+        probe_edge      = 0;
+        probe_refused   = 0;
+
+        det_q.delete();
+        det_ready_mode   = 0;
+        det_started      = 0;
+        det_done         = 0;
+        det_in_symbol    = 1'b0;
+        det_symbol_beats = 0;
+        det_checked      = 0;
+        det_mismatches   = 0;
+        det_first_valid  = '{default: 0};
+        det_last_edge    = '{default: 0};
+        det_stalled      = '{default: 0};
+    endtask
+
+    // +test takes one run or several joined by commas, each from both resets
+    initial begin : main
+        string  runs[$];
+        string  entry;
+        int     seed;
+        int     from;
+        longint run_start;
+
+        if (!$value$plusargs("test=%s", entry))
+            entry = "workload";
         if ($value$plusargs("seed=%d", seed))
             engine_rng = engine_rng ^ seed;
         seq_rng = seq_rng ^ engine_rng;
         sincos(16'd0, lane_cos, lane_sin);
 
-        case (test_name)
-            "workload", "minus40":                                  max_cycles = 200000;
-            "exit3", "clk_reset", "tone_order", "restart",
-            "fill_stress":                                          max_cycles = 260000;
-            "late":                                                 max_cycles = 300000;
-            "status_race":                                          max_cycles = 120000;
-            "aclk_reset":                                           max_cycles = 120000;
-            "axi":                                                  max_cycles = 40000;
-            default: abort($sformatf("unknown run %s", test_name));
-        endcase
+        from = 0;
+        for (int i = 0; i <= entry.len(); i++)
+            if (i == entry.len() || entry[i] == ",") begin
+                runs.push_back(entry.substr(from, i - 1));
+                from = i + 1;
+            end
+        foreach (runs[r]) begin
+            test_name = runs[r];
+            if (run_limit(test_name) == 0)
+                abort($sformatf("unknown run %s", test_name));
+        end
 
-        bring_up();
-        note($sformatf("%0d tone lanes", lanes));
-        case (test_name)
-            "workload":    run_workload();
-            "minus40":     run_minus40();
-            "exit3":       run_exit3();
-            "late":        run_late();
-            "clk_reset":   run_clk_reset();
-            "aclk_reset":  run_aclk_reset();
-            "tone_order":  run_tone_order();
-            "status_race": run_status_race();
-            "restart":     run_restart();
-            "fill_stress": run_fill_stress();
-            "axi":         run_axi();
-            default:       abort($sformatf("unknown run %s", test_name));
-        endcase
+        foreach (runs[r]) begin
+            test_name = runs[r];
+            if (r > 0)
+                clear_bench();
+            run_start  = cycle;
+            max_cycles = cycle + run_limit(test_name);
+            bring_up();
+            note($sformatf("%0d tone lanes", lanes));
+            case (test_name)
+                "workload":      run_workload();
+                "minus40":       run_minus40();
+                "exit3":         run_exit3();
+                "late":          run_late();
+                "clk_reset":     run_clk_reset();
+                "aclk_reset":    run_aclk_reset();
+                "tone_order":    run_tone_order();
+                "status_race":   run_status_race();
+                "restart":       run_restart();
+                "fill_stress":   run_fill_stress();
+                "axi":           run_axi();
+                "update_delay0": run_update_delay0();
+                "corner_fit":    run_corner_fit();
+                "corner_pulse":  run_corner_pulse();
+                default:         abort($sformatf("unknown run %s", test_name));
+            endcase
+            if (det_q.size() != 0)
+                fail($sformatf("%0d detector entries never came", det_q.size()));
+            note($sformatf("run ended after %0d cycles", cycle - run_start));
+        end
 
-        if (det_q.size() != 0)
-            fail($sformatf("%0d detector entries never came", det_q.size()));
+        test_name = entry;
         if (errors != 0) begin
             $display("BENCH FAIL: %s with %0d errors", test_name, errors);
             $fatal(1, "BENCH FAIL");

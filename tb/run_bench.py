@@ -13,6 +13,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FAILURE = re.compile(r"BENCH FAIL|%Error|%Fatal|Assertion failed|\bERROR\b")
+RUN_END = re.compile(r"run ended after (\d+) cycles")
 
 
 def load_design():
@@ -63,14 +64,16 @@ def run_one(binary, plusargs, period_ns, build_dir, timeout_s):
     passed = (not crashed and bool(lines) and lines[-1].strip() == "BENCH PASS"
               and not any(FAILURE.search(line) for line in lines))
     figures = [line for line in lines if line.startswith("FIGURE ")]
-    return name, passed, seconds, figures, log_path
+    cycles = sum(int(match.group(1)) for match in map(RUN_END.search, lines) if match)
+    return name, passed, seconds, cycles, figures, log_path
 
 
 def main():
     parser = argparse.ArgumentParser(description="Build the testbench in Verilator and run its runs.")
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "bench"))
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--only", nargs="*", help="plusargs entries to run, by run name")
+    parser.add_argument("--only", nargs="*",
+                        help="plusargs entries to run, by run name, or single runs as test=NAME")
     parser.add_argument("--no-build", action="store_true")
     parser.add_argument("--timeout", type=float, default=120.0)
     args = parser.parse_args()
@@ -79,6 +82,12 @@ def main():
     plusargs = design["bench"]["plusargs"]
     if args.only:
         plusargs = [entry for entry in plusargs if run_name(entry) in args.only]
+        # a run that shares its entry with others may be named alone
+        for entry in design["bench"]["plusargs"]:
+            for word in entry.split():
+                if word.startswith("+test=") and "," in word:
+                    plusargs += [f"+test={run}" for run in word[len("+test="):].split(",")
+                                 if f"test={run}" in args.only]
     if not plusargs:
         print("no bench run selected")
         print("0 passed, 1 failed")
@@ -95,14 +104,17 @@ def main():
 
     passed_count = 0
     total_seconds = 0.0
+    total_cycles = 0
     for entry in plusargs:
-        name, passed, seconds, figures, log_path = run_one(binary, entry, period_ns, args.build, args.timeout)
+        name, passed, seconds, cycles, figures, log_path = run_one(binary, entry, period_ns, args.build,
+                                                                   args.timeout)
         total_seconds += seconds
+        total_cycles += cycles
         passed_count += passed
-        print(f"{name:24s} {'pass' if passed else 'FAIL':5s} {seconds:6.2f} s  {log_path}")
+        print(f"{name:24s} {'pass' if passed else 'FAIL':5s} {seconds:6.2f} s {cycles:8d} cycles  {log_path}")
         for figure in figures:
             print(f"{'':24s} {figure}")
-    print(f"{'total':24s} {'':5s} {total_seconds:6.2f} s")
+    print(f"{'total':24s} {'':5s} {total_seconds:6.2f} s {total_cycles:8d} cycles")
     failed_count = len(plusargs) - passed_count
     print(f"{passed_count} passed, {failed_count} failed")
     return 0 if failed_count == 0 else 1
