@@ -112,7 +112,9 @@ T4    The specification dropped an update of the earlier packet   minor     The 
 
 The outcomes rest on the runs below. The testbench and the four-state check ran
 on the RTL of commit 95ef3f0 with TONE_LANES = 1, and the trial placements are
-those of their record. The layout cases rest on the records route-freeze and
+those of their record. The third set rests on the testbench run bench-corners,
+which ran every entry of the testbench on the RTL of commit 89045c6 in Verilator
+and in the four-state simulator. The layout cases rest on the records route-freeze and
 so-freeze in ``runs/``.
 
 ==========================  ==========================================  ==============================================
@@ -123,6 +125,9 @@ testbench                   ``python3 tb/run_bench.py``                 11 runs 
                                                                         sample beats a 1,000 cycles
 four-state reset check      ``make four-state``                         passed, 16 outputs known over 400 cycles
 model tests                 ``python3 -m pytest tests/test_model.py``   78 passed
+bench-corners               ``python3 tb/run_bench.py`` at 89045c6      12 entries (14 runs) passed in Verilator and
+                                                                        in the four-state simulator; 82 model tests
+                                                                        passed
 trial-2lanes, trial-1lane   *Trial netlist: placement and lane count*   synthesis to detailed placement, ideal clocks
 ==========================  ==========================================  ==============================================
 
@@ -158,8 +163,12 @@ S3    passing   tone_order and clk_reset pass.
 S4    passing   fill_stress and workload pass at one lane. Two and three lanes have not been run.
 S5    passing   status_race passes.
 S6    passing   restart and workload pass.
-T1    open      update_delay0 is not yet part of the testbench run above. The model tests pass.
-T2    open      status_race is to be run again for the exact edges of section 8.4.
-T3    open      corner_fit is not yet part of the testbench run above. The model tests pass.
-T4    open      corner_pulse is not yet part of the testbench run above. The model tests pass.
+T1    passing   update_delay0 and the model tests pass (bench-corners). Before the fix the run read
+                back 0.
+T2    passing   status_race passes (bench-corners). A copy of the RTL in which the clear wins
+                failed it on the two set-wins steps.
+T3    passing   corner_fit and the model tests pass (bench-corners). Before the fix the run failed
+                at line 6,166 of the case's FFT outputs, with symbol 1 discarded.
+T4    passing   corner_pulse and the model tests pass (bench-corners). A copy of the case with
+                the update withheld failed it on four FFT beats.
 ====  ========  ====================================================================================
