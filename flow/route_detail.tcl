@@ -33,6 +33,42 @@ file delete $summary $report_dir/violations.rpt
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $clock_min_layer-$clock_max_layer
 
 # ----------------------------------------------------------------------------
+# Stubs on unloaded SRAM outputs
+# ----------------------------------------------------------------------------
+
+# An SRAM output without a load gets no wire, and its 24 nm pin square alone
+# breaks the M4 minimum width. Each such pin gets a stub on its own track that
+# runs out of the macro, ending on the 24 nm grid, before the router runs.
+set grid  [ord::microns_to_dbu 0.024]
+set reach [ord::microns_to_dbu $lone_pin_stub]
+set stubs 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set edge [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 1} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] == [$edge xMin]} {
+            set x0 [expr {(([$pin xMin] - $reach) / $grid) * $grid}]
+            set x1 [$pin xMax]
+        } elseif {[$pin xMax] == [$edge xMax]} {
+            set x0 [$pin xMin]
+            set x1 [expr {(([$pin xMax] + $reach + $grid - 1) / $grid) * $grid}]
+        } else {
+            fail "unloaded pin [$inst getName]/[[$iterm getMTerm] getName] is not on the macro's east or west edge"
+        }
+        set layer [[ord::get_db_tech] findLayer $stub_layer]
+        $net setSpecial
+        set wire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $wire $layer $x0 [$pin yMin] $x1 [$pin yMax] NONE
+        incr stubs
+    }
+}
+puts "stubs: $stubs unloaded macro pins"
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
@@ -63,6 +99,17 @@ report_checks -path_delay max -group_path_count $report_path_count -sort_by_slac
     -fields {slew capacitance fanout} -digits 1 > $report_dir/setup_paths.rpt
 report_checks -path_delay min -group_path_count $report_path_count -sort_by_slack -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $report_dir/hold_paths.rpt
+
+# Slew with scan_en free
+# The case analysis of both modes stops slews at scan_en, which the sign-off
+# still judges, so the slew limits are reported here with it lifted.
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -violators -digits 3 > $report_dir/slew_violators.rpt
+set stream [open $report_dir/slew_violators.rpt]
+set slew_violators [regexp -all -line {VIOLATED} [read $stream]]
+close $stream
+puts "slew violators with scan_en free: $slew_violators"
+set_case_analysis 0 [get_ports scan_en]
 
 if {$violations > $droute_violation_limit} {
     file delete $build_dir/route_detail/$design_top.odb

@@ -238,6 +238,8 @@ foreach inst [$block getInsts] {
 # Placement repairs may have buffered the scan enable already. That tree is
 # taken apart, and its loads, which must all be scan enable pins of flops or
 # clock gates at even polarity, are given a tree built from their places.
+# Both modes hold scan_en constant, so repair sees no slew on the tree and
+# resized and rebuffered it blindly; the tree is kept from repair instead.
 set enable_net  [net_of_port $scan_enable_port]
 set sinks       {}
 set old_buffers {}
@@ -270,6 +272,7 @@ foreach iterm $sinks {
 }
 puts "scan enable: [llength $sinks] loads, [llength $old_buffers] placement buffers removed"
 
+set tree_buffers {}
 proc place_buffer {master name loads group} {
     set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
     set sum_x 0
@@ -285,6 +288,7 @@ proc place_buffer {master name loads group} {
     set net [new_net ${name}_net]
     foreach load $loads { $load connect $net }
     [$buffer findITerm Y] connect $net
+    lappend ::tree_buffers $buffer
     return [$buffer findITerm A]
 }
 
@@ -320,6 +324,10 @@ while {[llength $level] > $scan_enable_root_load} {
     puts "scan enable: $count trunk buffers at depth $depth"
 }
 foreach iterm $level { $iterm connect $enable_net }
+foreach buffer $tree_buffers {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+}
 
 # ----------------------------------------------------------------------------
 # Checks and results

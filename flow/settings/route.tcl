@@ -25,6 +25,11 @@ set droute_setup_floor    -25.0
 set droute_time_limit     3000
 set droute_violation_limit 0
 
+# An unloaded SRAM output gets an M4 stub this far out of the macro, which
+# with its 24 nm pin passes the 44 nm minimum width and the minimum area.
+set stub_layer            M4
+set lone_pin_stub         0.096
+
 # ----------------------------------------------------------------------------
 # Fill and extraction
 # ----------------------------------------------------------------------------
