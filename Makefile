@@ -176,43 +176,64 @@ doc/layout.png: $(BUILD)/final/$(TOP).odb flow/layout_picture.tcl flow/png_comme
 VIEWS         := $(BUILD)/views
 VIEWS_SCRATCH ?= build/views-scratch
 VIEWS_THREADS ?= 4
-VIEWS_INPUTS  := $(BUILD)/final/$(TOP).odb flow/views.tcl $(LATE) flow/sdc/koheru_ptu_shift.sdc
-VIEW_FILES    := $(VIEWS)/$(TOP).lef $(foreach corner,ss tt ff,$(VIEWS)/$(TOP)_$(corner).lib)
+VIEWS_INPUTS  := $(BUILD)/final/$(TOP).odb flow/views.tcl flow/handoff_sdc.tcl $(LATE) flow/sdc/koheru_ptu_shift.sdc
+VIEW_MODES    := func shift
+VIEW_CORNERS  := ss tt ff
+VIEW_NAMES    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(TOP)_$(mode)_$(corner)))
+VIEW_FILES    := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).gds $(foreach name,$(VIEW_NAMES),$(VIEWS)/$(name).sdc $(VIEWS)/$(name).lib)
 
 .PHONY: views views-check views-check-selftest
 
-# $(1) view, $(2) part of flow/views.tcl, $(3) view written before it. Every
-# timing model needs a session of its own, and the sessions run one after the
-# other to keep within the thread count. A view is moved into place only once
-# its log is clean.
+# $(1) views of the session, $(2) part of flow/views.tcl, $(3) view written
+# before it. Every timing model needs a session of its own, and the sessions
+# run one after the other to keep within the thread count. The views are
+# moved into place only once the log is clean.
 define view_session
 $(1): export VIEWS_PART    = $(2)
 $(1): export VIEWS_SCRATCH = $(abspath $(VIEWS_SCRATCH))
 $(1): export FLOW_THREADS  = $(VIEWS_THREADS)
-$(1): $(VIEWS_INPUTS) | $(3)
-	@rm -f $$@ $(VIEWS_SCRATCH)/$$(notdir $$@)
+$(1) &: $(VIEWS_INPUTS) | $(3)
+	@rm -f $(1) $(addprefix $(VIEWS_SCRATCH)/,$(notdir $(1)))
 	@mkdir -p $(VIEWS) $(VIEWS_SCRATCH)
 	@echo "views: $(2)"
 	$$(call run_layout_script,views.tcl,$(VIEWS_SCRATCH)/views_$(2).log)
-	@mv $(VIEWS_SCRATCH)/$$(notdir $$@) $$@
+	@grep -h '^views: .*\(negative hold\|scan_en at\)' $(VIEWS_SCRATCH)/views_$(2).log || true
+	@$(foreach view,$(1),mv $(VIEWS_SCRATCH)/$(notdir $(view)) $(view) &&) true
 endef
 
 $(eval $(call view_session,$(VIEWS)/$(TOP).lef,abstract,))
-$(eval $(call view_session,$(VIEWS)/$(TOP)_ss.lib,ss,$(VIEWS)/$(TOP).lef))
-$(eval $(call view_session,$(VIEWS)/$(TOP)_tt.lib,tt,$(VIEWS)/$(TOP)_ss.lib))
-$(eval $(call view_session,$(VIEWS)/$(TOP)_ff.lib,ff,$(VIEWS)/$(TOP)_tt.lib))
+$(eval $(call view_session,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_func_$(corner).sdc),sdc_func,$(VIEWS)/$(TOP).lef))
+$(eval $(call view_session,$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_shift_$(corner).sdc),sdc_shift,$(VIEWS)/$(TOP)_func_ss.sdc))
+$(eval $(call view_session,$(VIEWS)/$(TOP)_func_ss.lib,func_ss,$(VIEWS)/$(TOP)_shift_ss.sdc))
+$(eval $(call view_session,$(VIEWS)/$(TOP)_func_tt.lib,func_tt,$(VIEWS)/$(TOP)_func_ss.lib))
+$(eval $(call view_session,$(VIEWS)/$(TOP)_func_ff.lib,func_ff,$(VIEWS)/$(TOP)_func_tt.lib))
+$(eval $(call view_session,$(VIEWS)/$(TOP)_shift_ss.lib,shift_ss,$(VIEWS)/$(TOP)_func_ff.lib))
+$(eval $(call view_session,$(VIEWS)/$(TOP)_shift_tt.lib,shift_tt,$(VIEWS)/$(TOP)_shift_ss.lib))
+$(eval $(call view_session,$(VIEWS)/$(TOP)_shift_ff.lib,shift_ff,$(VIEWS)/$(TOP)_shift_tt.lib))
 
+# The stream is linked rather than copied where the file system allows.
+$(VIEWS)/$(TOP).gds: $(BUILD)/final/$(TOP).gds
+	@mkdir -p $(VIEWS)
+	@ln -f $< $@ 2>/dev/null || cp $< $@
+
+# Files of an earlier set of views are removed, so that the folder holds
+# exactly what is handed off.
 views: $(VIEW_FILES)
+	@rm -fv $(filter-out $(VIEW_FILES) $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).v,$(wildcard $(VIEWS)/*))
 	@ls -l $(VIEWS)
 
-# The check reads the views back in a fresh session and fails on a missing
-# file or result, so it builds nothing itself.
+# The check reads the views back in a fresh session, and times the block and
+# each model in sessions of its own. It builds nothing itself and fails on a
+# missing file or result.
 VIEWS_CHECK_LOG := $(VIEWS_SCRATCH)/check/views_check.log
 
-# $(1) log, $(2) settings of the check
+# $(1) log, $(2) settings of the check. The sessions of the check keep their
+# logs in a folder named after its own.
 define run_views_check
 	@mkdir -p $(dir $(1))
-	@VIEWS_CHECK_DIR=$(abspath $(VIEWS)) VIEWS_CHECK_WORK=$(abspath $(dir $(1))) $(2) \
+	@VIEWS_CHECK_DIR=$(abspath $(VIEWS)) VIEWS_CHECK_WORK=$(abspath $(basename $(1))) \
+	    VIEWS_CHECK_DEF=$(abspath $(BUILD)/final/$(TOP).def) VIEWS_CHECK_PYTHON=$(KLAYOUT_PYTHON) \
+	    FLOW_THREADS=$(VIEWS_THREADS) $(2) \
 	    timeout $(TOOL_TIMEOUT) $(LAYOUT_TOOL) -exit checks/views_check.tcl > $(1) 2>&1; \
 	    echo $$? > $(1).status
 endef
@@ -224,26 +245,48 @@ views-check:
 	    [ "$$(cat $(VIEWS_CHECK_LOG).status)" = 0 ] || { echo "views-check: FAIL, see $(VIEWS_CHECK_LOG)"; exit 1; }
 	@grep '^views-check:' $(VIEWS_CHECK_LOG)
 
-# A LEF without one pin and an SS model written from the FF one, both made
-# from the current views, must each fail the check on their own cause.
+# One bad input for each part of the check, made from the current views or
+# taken from the kit, must fail that part. Each case times one scenario only.
 VIEWS_SELFTEST     := $(VIEWS_SCRATCH)/selftest
+VIEWS_SELFTEST_DIR := $(abspath $(VIEWS_SELFTEST))
 VIEWS_SELFTEST_PIN := scan_out[3]
+VIEWS_SELFTEST_GDS := $(firstword $(CELL_GDS))
+VIEWS_SELFTEST_ONE := VIEWS_CHECK_SCENARIOS=func_ss
 
 views-check-selftest:
-	@test -f $(VIEWS)/$(TOP).lef && test -f $(VIEWS)/$(TOP)_ff.lib || \
-	    { echo "views-check-selftest: FAIL, no views in $(VIEWS)"; exit 1; }
+	@for view in $(VIEW_FILES) $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef; do \
+	    test -f $$view || { echo "views-check-selftest: FAIL, no $$view"; exit 1; }; done
+	@test -f "$(VIEWS_SELFTEST_GDS)" || { echo "views-check-selftest: FAIL, no cell layout in the kit"; exit 1; }
 	@mkdir -p $(VIEWS_SELFTEST)
 	@awk -v pin='$(VIEWS_SELFTEST_PIN)' '$$1 == "PIN" && $$2 == pin { skip = 1 } !skip { print } \
 	    skip && $$1 == "END" && $$2 == pin { skip = 0 }' $(VIEWS)/$(TOP).lef > $(VIEWS_SELFTEST)/pin_removed.lef
-	@sed 's/^library ($(TOP)_ff)/library ($(TOP)_ss)/' $(VIEWS)/$(TOP)_ff.lib > $(VIEWS_SELFTEST)/ss_from_ff.lib
-	$(call run_views_check,$(VIEWS_SELFTEST)/pin_removed.log,VIEWS_CHECK_LEF=$(abspath $(VIEWS_SELFTEST))/pin_removed.lef)
-	$(call run_views_check,$(VIEWS_SELFTEST)/ss_from_ff.log,VIEWS_CHECK_SS=$(abspath $(VIEWS_SELFTEST))/ss_from_ff.lib)
+	@sed '0,/^ BUFx2_ASAP7_75t_R /s// BUFx2_ASAP7_75t_X /' $(VIEWS)/$(TOP).v > $(VIEWS_SELFTEST)/cell_unknown.v
+	@head -c 20000000 $(VIEWS)/$(TOP).spef > $(VIEWS_SELFTEST)/spef_cut.spef
+	@grep -v 'get_ports m_fft_tready' $(VIEWS)/$(TOP)_func_ss.sdc > $(VIEWS_SELFTEST)/delay_removed.sdc
+	@sed 's/^library ($(TOP)_func_ff)/library ($(TOP)_func_ss)/' $(VIEWS)/$(TOP)_func_ff.lib > $(VIEWS_SELFTEST)/ss_from_ff.lib
+	$(call run_views_check,$(VIEWS_SELFTEST)/pin_removed.log,$(VIEWS_SELFTEST_ONE) \
+	    VIEWS_CHECK_LEF=$(VIEWS_SELFTEST_DIR)/pin_removed.lef)
+	$(call run_views_check,$(VIEWS_SELFTEST)/stream_foreign.log,$(VIEWS_SELFTEST_ONE) \
+	    VIEWS_CHECK_GDS=$(VIEWS_SELFTEST_GDS))
+	$(call run_views_check,$(VIEWS_SELFTEST)/cell_unknown.log,$(VIEWS_SELFTEST_ONE) \
+	    VIEWS_CHECK_NETLIST=$(VIEWS_SELFTEST_DIR)/cell_unknown.v)
+	$(call run_views_check,$(VIEWS_SELFTEST)/spef_cut.log,$(VIEWS_SELFTEST_ONE) \
+	    VIEWS_CHECK_SPEF=$(VIEWS_SELFTEST_DIR)/spef_cut.spef)
+	$(call run_views_check,$(VIEWS_SELFTEST)/delay_removed.log,$(VIEWS_SELFTEST_ONE) \
+	    VIEWS_CHECK_SDC_FUNC_SS=$(VIEWS_SELFTEST_DIR)/delay_removed.sdc)
+	$(call run_views_check,$(VIEWS_SELFTEST)/ss_from_ff.log,$(VIEWS_SELFTEST_ONE) \
+	    VIEWS_CHECK_LIB_FUNC_SS=$(VIEWS_SELFTEST_DIR)/ss_from_ff.lib)
 	@passed=0; failed=0; \
 	for case in 'pin_removed FAIL  lef_pins: .*missing 1 \($(subst [,\[,$(subst ],\],$(VIEWS_SELFTEST_PIN)))\)' \
-	            'ss_from_ff FAIL  clock_to_output: '; do \
+	            'stream_foreign FAIL  gds: ' \
+	            'cell_unknown FAIL  netlist_func_ss: ' \
+	            'spef_cut FAIL  spef_func_ss: ' \
+	            'delay_removed FAIL  sdc_func_ss: ' \
+	            'ss_from_ff FAIL  timing_func_ss: '; do \
 	    name=$${case%% *}; pattern=$${case#* }; \
 	    if [ "$$(cat $(VIEWS_SELFTEST)/$$name.log.status)" != 0 ] && grep -q -E "^$$pattern" $(VIEWS_SELFTEST)/$$name.log; then \
-	        echo "ok    $$name: $$(grep -E "^$$pattern" $(VIEWS_SELFTEST)/$$name.log)"; passed=$$((passed + 1)); \
+	        echo "ok    $$name: $$(grep -E "^$$pattern" $(VIEWS_SELFTEST)/$$name.log | head -n 1 | cut -c 1-160)"; \
+	        passed=$$((passed + 1)); \
 	    else \
 	        echo "FAIL  $$name: expected '$$pattern' and a failed check, see $(VIEWS_SELFTEST)/$$name.log"; \
 	        failed=$$((failed + 1)); \
