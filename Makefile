@@ -357,13 +357,15 @@ register-file-report: $(BUILD)/route_detail/$(TOP).odb
 
 # Rebuilds the block to GDS, then runs the sign-off command and the project's
 # own checks. It runs outside CI; its failures are the next work.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: gds picture views clock-report register-file-report
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
-	signoff run signoff/koheru_ptu.toml -D flow=$(BUILD) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) check-floorplan views-check || status=1; \
+	signoff run signoff/koheru_ptu.toml -D flow=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean-flow:
