@@ -15,3 +15,6 @@ route-main-5,2026-12-20,7f0acc6 (flow in the working tree),gds,6.9,0,9.0,0,0,145
 place-scan-sizing,2026-12-20,7f0acc6 (flow in the working tree),place_detail,25.5,0,,,,,,scan flops freed for sizing after the swap; +8.7 ps without on the same netlist
 route-freeze,2026-12-20,c5ef9fd,gds,21.9,0,9.0,0,0,14349,97312,outline 341.5 x 227.7 um from the routed area; placed WNS -162.2 ps on one fanout path (stage_store) recovered by repair after the tree; utilization 53.7%
 so-freeze,2026-12-20,c5ef9fd,signoff (whole run),29.4,0,7.8,0,38 (M4.S.2 36; M4.W.5 2),14349.3,97312,SIGNOFF FAIL: drc and electrical fail; 26 checks pass; IR drop 2.96%; power 89.7 mW
+l2,2026-12-20,5a717fe,gds,12.1,0,7.7,0,,,,port buffers held from repair; partial sign-off so-el failed slew on 75 scan enable pins (0.48 ns); sign-off setup +21.1 ps hold +5.3 ps
+l3,2026-12-20,5a717fe (48 nm stubs in the working tree),route_detail,8.3,0,9.1,0,4 (router minimum area),,,48 nm M4 stubs on unloaded SRAM outputs broke the minimum area
+l4,2026-12-20,5ab364e,gds,9.9,0,4.4,0,0,,,scan enable tree held from repair; 96 nm stubs; slew report with scan_en free 0; macro-drc and views-check pass
