@@ -299,20 +299,29 @@ views-check-selftest:
 # ----------------------------------------------------------------------------
 
 # The clock report reads the database after the tree and after routing,
-# whichever exist, and fails if neither does.
+# whichever exist, and fails if neither does. The limits are judged on the
+# last stage built. An earlier stage, whose wires are estimated, is reported
+# for information, and fails the target only if its report cannot be made.
 CLOCK_STAGES := cts route_detail
 
 clock-report:
 	@found=0; failed=0; \
+	judged=$$(for stage in $(CLOCK_STAGES); do test -f $(BUILD)/$$stage/$(TOP).odb && echo $$stage; done | tail -n 1); \
 	for stage in $(CLOCK_STAGES); do \
 	    test -f $(BUILD)/$$stage/$(TOP).odb || continue; found=$$((found + 1)); \
+	    rm -f $(BUILD)/$$stage/clock_report.rpt; \
 	    CLOCK_REPORT_STAGE=$$stage CLOCK_REPORT_OUT=$(BUILD)/$$stage/clock_report.rpt \
 	        timeout $(TOOL_TIMEOUT) $(LAYOUT_TOOL) -exit checks/clock_report.tcl \
-	        > $(BUILD)/$$stage/clock_report.log 2>&1 || failed=$$((failed + 1)); \
-	    cat $(BUILD)/$$stage/clock_report.rpt 2>/dev/null || { tail -n 5 $(BUILD)/$$stage/clock_report.log; failed=$$((failed + 1)); }; \
+	        > $(BUILD)/$$stage/clock_report.log 2>&1; status=$$?; \
+	    if ! grep -q -E '^(all clock targets met|missed: [0-9]+)$$' $(BUILD)/$$stage/clock_report.rpt 2>/dev/null; then \
+	        tail -n 5 $(BUILD)/$$stage/clock_report.log; failed=$$((failed + 1)); continue; \
+	    fi; \
+	    cat $(BUILD)/$$stage/clock_report.rpt; \
+	    if [ $$stage = $$judged ]; then [ $$status -eq 0 ] || failed=$$((failed + 1)); \
+	    else echo "($$stage reported for information, not judged)"; fi; \
 	done; \
 	[ $$found -gt 0 ] || { echo "clock-report: no clock tree database in $(BUILD)"; exit 1; }; \
-	echo "clock-report: $$found stages, $$failed failed"; [ $$failed -eq 0 ]
+	echo "clock-report: $$found stages, limits judged on $$judged, $$failed failed"; [ $$failed -eq 0 ]
 
 # Limits below the measured values must make the report fail.
 clock-report-selftest:
