@@ -103,12 +103,15 @@ report_checks -path_delay min -group_path_count $report_path_count -sort_by_slac
 # Slew with scan_en free
 # The case analysis of both modes stops slews at scan_en, which the sign-off
 # still judges, so the slew limits are reported here with it lifted.
+# The limit is taken 5% under the library's, since the sign-off's extraction
+# read 2.3 ps more than this report on a trunk net at the limit.
 unset_case_analysis [get_ports scan_en]
+set_max_transition [expr {0.95 * $slew_limit}] [current_design]
 report_check_types -max_slew -violators -digits 3 > $report_dir/slew_violators.rpt
 set stream [open $report_dir/slew_violators.rpt]
 set slew_violators [regexp -all -line {VIOLATED} [read $stream]]
 close $stream
-puts "slew violators with scan_en free: $slew_violators"
+puts "slew violators with scan_en free, at 95% of the limit: $slew_violators"
 set_case_analysis 0 [get_ports scan_en]
 
 if {$violations > $droute_violation_limit} {

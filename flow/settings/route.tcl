@@ -30,6 +30,9 @@ set droute_violation_limit 0
 set stub_layer            M4
 set lone_pin_stub         0.096
 
+# Slew limit of the library at SS in ps, for the routed slew report
+set slew_limit            320.0
+
 # ----------------------------------------------------------------------------
 # Fill and extraction
 # ----------------------------------------------------------------------------
