@@ -70,7 +70,32 @@ slew violators with scan_en free       not run      61           0
 unloaded SRAM pins without a wire      8            8            0
 =====================================  ===========  ===========  ===========
 
-4 Unchecked
+4 The first closing run
+=======================
+
+``make signoff`` ran from a clean checkout of commit 0fe1200 (closing-1, 8
+flow threads, ``-j 4``). The flow, the own checks, the clock report, the views
+and views-check passed. The sign-off command passed lock, size, structure,
+design, bench, placement, coverage, crossings, equiv, grid, lvs, power,
+parasitics, slack, corners and macros, and printed the lines below after 61
+minutes.
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 3657 s
+          fail slew/func/SS: 2 pins over; worst scan_enable_trunk_1_47/A 0.3222 ns
+          (at most 0.32), scan_enable_trunk_1_46/A 0.3203 ns (at most 0.32)
+
+The run was stopped there, with mutants, gatesim, rtl, ir, drc and the project
+checks still running, to start the next one sooner. Held from repair, the
+trunk net ``scan_enable_trunk_2_2_net`` drove 16 trunk buffers across the die
+from one BUFx12f. The routed report had read 0.320 ns at the limit and passed
+it. The trunk fanout is now 8, and the routed report judges slew at 95% of the
+limit. Run on the l4 block, whose tree is that of closing-1, the report at
+95% lists 5 violators, worst ``scan_enable_trunk_1_47/A`` at 0.3199 ns; on l5
+it lists none.
+
+5 Unchecked
 ===========
 
 The partial sign-off was not repeated on l4. The closing run of ``make

@@ -18,3 +18,5 @@ so-freeze,2026-12-20,c5ef9fd,signoff (whole run),29.4,0,7.8,0,38 (M4.S.2 36; M4.
 l2,2026-12-20,5a717fe,gds,12.1,0,7.7,0,,,,port buffers held from repair; partial sign-off so-el failed slew on 75 scan enable pins (0.48 ns); sign-off setup +21.1 ps hold +5.3 ps
 l3,2026-12-20,5a717fe (48 nm stubs in the working tree),route_detail,8.3,0,9.1,0,4 (router minimum area),,,48 nm M4 stubs on unloaded SRAM outputs broke the minimum area
 l4,2026-12-20,5ab364e,gds,9.9,0,4.4,0,0,,,scan enable tree held from repair; 96 nm stubs; slew report with scan_en free 0; macro-drc and views-check pass
+closing-1,2026-12-20,0fe1200,signoff (stopped),,,,0,,,,make signoff from a clean checkout; electrical failed on 2 scan enable trunk pins (0.322 ns); run stopped before mutants gatesim rtl ir drc
+l5,2026-12-20,55ed9be,gds,9.8,0,7.1,0,0,,,scan enable trunk fanout 8; no slew violator at 95% of the limit
