@@ -52,6 +52,16 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_sp
     -pitch $m6_strap_pitch -offset 0.513 -number_of_straps $band_straps
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
     -pitch $m6_row_strap_pitch -offset 0.513
+
+# The channels between the SRAMs have no M7 strap, and their north ends lay
+# 9 um of thin M5 above the last sparse M6 strap, which left the clock
+# buffers there at the worst drop of the die (3.00% at the north end of the
+# b0 parity-1 channel). One more M6 pair runs along the north edge of the
+# row, on the dense straps' grid. Its pitch exceeds the core, so the offset
+# is kept as given.
+set top_offset [expr {0.513 + floor(($core_height - $m6_top_inset - 0.513) / $m6_strap_pitch) * $m6_strap_pitch}]
+add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_spacing \
+    -pitch [expr {2 * $core_height}] -offset $top_offset -number_of_straps 1
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing \
     -pitch $m7_strap_pitch -offset [expr {$m7_strap_pitch / 2}]
 add_pdn_stripe -grid core -layer M8 -width $m8_strap_width -spacing $m8_strap_spacing \

@@ -10,6 +10,7 @@ set m6_strap_width        0.288
 set m6_strap_spacing      0.096
 set m6_strap_pitch        5.4
 set m6_row_strap_pitch    21.6
+set m6_top_inset          1.2
 set m7_strap_width        0.544
 set m7_strap_spacing      0.544
 set m7_strap_pitch        21.6
