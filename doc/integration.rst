@@ -10,138 +10,389 @@ Koheru-PTU integration
 ========
 
 Koheru-PTU is delivered as one hard block, top module ``koheru_ptu``, on ASAP7
-with a single supply and two clocks. Its behaviour is given in the *Koheru-PTU
+with one supply pair and two clocks. Its behaviour is given in the *Koheru-PTU
 block specification* and its ports and registers in the *Koheru-PTU interface*.
-This document gives what the parent design receives and the rules it must keep.
+This document gives the views of the block and the rules that the parent
+design must keep.
+
+The figures of the views and of the routed block come from run closing, the
+build of commit 55ed9be from a clean checkout by ``make signoff``. It replaced
+run closing-1 of commit 0fe1200, which was stopped before it finished. The
+other figures name their run. Runs route-freeze and so-freeze are recorded in
+``runs/``.
 
 2 Views
 =======
 
-The views of the block and the place where the build keeps each are given below.
-``make views`` writes the LEF, Liberty, SPEF, netlist and SDC copies into
-``build/flow/views/``, and ``make views-check`` reads them back.
+2.1 Files
+---------
 
-================  ==============================================  =============================================
-View              Make target or path in the build                Content
-================  ==============================================  =============================================
-GDS               ``make gds``, ``build/flow/final/``             cells from the kit's layouts, SRAMs as their
-                                                                  LEF abstract (the kit ships no SRAM layout)
-Final DEF         ``make final``, ``build/flow/final/``           routed and filled
-LEF abstract      ``make views``, ``koheru_ptu.lef``              signal pins on M4 and M5, VDD and VSS on M9,
-                                                                  obstructions on M1 to M8 over the die
-Liberty           ``make views``, ``koheru_ptu_ss.lib``,          one per corner, each written with only that
-                  ``_tt.lib``, ``_ff.lib``                        corner loaded, from the func constraints
-                                                                  without the driving cell
-SPEF              ``make views``, ``koheru_ptu.spef``             routed parasitics of the one RC corner
-Netlist           ``make views``, ``koheru_ptu.v``                final netlist, with scan stitched
-SDC, func mode    ``flow/sdc/koheru_ptu_func.sdc``                in the repository, copied with the views
-SDC, shift mode   ``flow/sdc/koheru_ptu_shift.sdc``               in the repository, copied with the views
-Scan chains       ``make scan_stitch``, ``scan_chains.rpt``       order and length of the 16 chains
-================  ==============================================  =============================================
+``make views`` writes the views below into ``build/flow/views/`` from the final
+database, and ``make views-check`` reads them back (section 2.5). The layout
+is built with TONE_LANES = 1. Another lane count changes the width of the
+``m_det_`` ports and needs a layout of its own.
 
-The timing models keep the 5% derate and the SRAM's 10% derate inside their
-arcs, so the parent does not derate them again. Their clock-to-output is
-measured from the clock port and holds the clock insertion delay (about 300 ps
-at SS). With the driving cell taken out, the FF model shows hold of -0.4 ps on
-an input path into ``u_sample_path.u_smp_in.pulse``, so the parent's driver
-must give that margin, as ``BUFx4_ASAP7_75t_R`` does in the block's own
-constraints. There is no timing model for shift mode.
+====================================  =====================================================================
+File                                  Content
+====================================  =====================================================================
+``koheru_ptu.gds``                    layout, cells from the kit's layouts, SRAMs as their LEF abstract
+``koheru_ptu.lef``                    abstract: outline, pins, supply straps and obstructions
+``koheru_ptu.v``                      final netlist with the scan chains stitched, without fill and taps
+``koheru_ptu.spef``                   routed parasitics, for every corner
+``koheru_ptu_MODE_CORNER.lib``        timing model of one mode (func, shift) at one corner (ss, tt, ff)
+``koheru_ptu_MODE_CORNER.sdc``        constraints of one mode at one corner, in plain SDC
+====================================  =====================================================================
 
-The final GDS and DEF are named by the sign-off configuration of the block. The
-SDC files take the port budgets from the mean clock arrival through a procedure
-of the sign-off tool, which they source, so they are read where that tool is
-installed.
+The kit has one set of extraction rules, so the one SPEF serves every corner.
+The sign-off timer extracts its own parasitics with the same rules.
 
-3 Instantiation
-===============
-
-3.1 Parameter
+2.2 Scenarios
 -------------
 
-The layout is built with TONE_LANES = 1, its default. Another lane count changes
-the width of the ``m_det_`` ports and needs a layout of its own.
+A scenario is a mode and a corner. Each has its own model and its own
+constraints, and the parent uses the pair of the scenario that it times. The
+corners are those of the kit's Liberty, listed below.
 
-3.2 Clocks
-----------
+======  ==========  ===========  ===================================================
+Corner  Supply      Temperature  Use
+======  ==========  ===========  ===================================================
+ss      0.63 V      100 °C       setup and hold
+tt      0.70 V      25 °C        typical timing, the corner of the power figures
+ff      0.77 V      0 °C         hold
+======  ==========  ===========  ===================================================
 
-clk (1.2 GHz) and aclk (600 MHz) must come from one source, with aclk rising on
-every other rising edge of clk. The block times every path between them as a
-single-cycle path of clk, so the parent must deliver both edge-aligned to the
-clock pins at the south-east corner. The block contains no synchronizer.
+In func mode ``scan_en`` is held at 0, and in shift mode at 1 with both clocks
+at 100 MHz (section 7).
 
-3.3 Resets
-----------
+2.3 Timing models
+-----------------
 
-``rst_n`` and ``aresetn`` are synchronous and active low, each sampled by its own
-clock and registered once inside the block. Either can be asserted alone, with
-the outcome given in section 2.3 of the specification.
+Each model is written in a session that holds only its own corner. With
+several corners loaded, the fast model would take the slow clock-to-output.
+The constraints that a model is written from have no driving cell, so that no
+driver of the block's own constraints is counted into the arcs. The parent's
+drivers apply at the top.
 
-3.4 Scan
---------
+A model contains the setup and hold of every input against its clock pin, the
+clock-to-output of every output, the insertion delay of each clock tree
+(``min_clock_tree_path`` and ``max_clock_tree_path``) and the capacitance of
+every input. That capacitance lumps the net from the pin to the first cells,
+which is up to 15.0 fF on the west edge (``s_smp_tdata[19]``) and 15.6 fF at
+``scan_en`` (FF models, run closing).
 
-Full scan uses 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched
-by location after placement. In shift mode ``scan_en`` is 1 and both clocks run
-at 100 MHz. In func mode ``scan_en`` must be held at 0.
+The delay arcs of a model are nominal. The parent applies its own on-chip
+variation to them as to any cell, and its own clock uncertainty to the
+checks. With the 5% derates and the uncertainties of the block's
+constraints, a model gives the same port timing as the flat block within the
+tolerance of section 2.5.
 
-4 Power
-=======
+The constant outputs ``s_axil_bresp`` and ``s_axil_rresp`` have no timing
+group, as every AXI4-Lite response is OKAY. Neither model has an arc from
+``scan_en``, which both modes hold constant (section 7.3).
 
-The block has one supply pair, VDD and VSS, with no power domain. Its pins are
-the vertical M9 straps of its grid, which cover the whole core, and the parent
-grid must connect to them. The grid and the IR-drop limit are given in section
-11.4 of the specification. The block uses M1 to M7 for its own signals and M8 and
-M9 for its grid across the whole core, so it leaves no layer for the parent's
-wires over it.
+2.4 Constraints
+---------------
 
-5 Pins
-======
+The block's own constraints count every port budget from the mean arrival of
+the port's clock at the block's registers (specification, section 11.2),
+through a procedure of the sign-off tool. The hand-off files state that
+arrival as a number of their corner, set once at the head of each clock's
+section (``clk_arrival``, ``aclk_arrival``), and add it to every input delay
+and take it from every output delay. They hold the clocks, uncertainties,
+derates, the driving cell and load of the specification, the mode's case
+analysis and the budgets, and read in any SDC timer. The mean arrivals are
+given below.
 
-The stream ports to and from the FFT sit on the west edge, the detector port on
-the east edge, and the AXI4-Lite, sideband, reset and scan ports on the south
-edge, with both clocks at the south-east corner. No pin is on the north edge.
-The order, layers and spacing are given in section 10.5 of the specification.
+======  ===============  ================  =======
+Corner  clk mean (ps)    aclk mean (ps)    Run
+======  ===============  ================  =======
+ss      296.9            314.7             closing
+tt      232.9            237.6             closing
+ff      199.4            195.0             closing
+======  ===============  ================  =======
 
-6 Timing
+The sign-off timer takes the arrival at one reference register near the mean,
+whose clock path it derates early and late like any other, and credits with
+the common path where it shares one with the launching register. Timed with
+the hand-off files, the port slacks of the block differ from the sign-off's
+by -16.7 to +22.9 ps at SS and -9.3 to +14.4 ps at FF (run closing). The
+hand-off files keep the mean, as the specification defines the budgets from
+it.
+
+2.5 View check
+--------------
+
+``make views-check`` reads every view in fresh sessions with the kit alone, as
+the parent will, and ``make views-check-selftest`` shows each part of it
+failing on a bad input. The parts are the following.
+
+* The abstract's pins, with their layers and shapes, match the routed DEF, and
+  its size matches the die. Every signal pin lies on an edge, VDD and VSS lie
+  on M9 alone, and M1 to M8 are blocked over the whole die.
+* The GDS has the one top cell ``koheru_ptu``, whose extent is the abstract's.
+* For each scenario, the netlist links with no warning, the SPEF annotates
+  every net that has a load, and the constraints read with no warning and
+  leave no port or endpoint unconstrained.
+* For each scenario, the model is timed in a probe that holds only the block,
+  and the worst setup and hold slack of every port is compared with the flat
+  block's, both under the scenario's constraints without the driving cell.
+
+Both sides of the comparison see the same transitions and loads. The
+transitions at the ports are 0 and fall on the first index of the model's
+tables, while the output load of 10 fF falls between two load points of
+every output table, and every value is written to 0.01 ps. The largest
+difference over the six scenarios was 0.97 ps (``s_axil_awaddr[10]``, TT, run
+closing). The tolerance is 2 ps, a little over twice that. The faults that the
+check must find are far larger. The FF model read as the SS one was 327 ps
+off (``make views-check-selftest`` on the views of run closing), and on the
+views of the block before closure the func model at SS timed without the
+derates was 21 to 31 ps off at every output.
+
+3 Outline and pins
+==================
+
+3.1 Outline
+-----------
+
+The die is 344.682 um wide and 229.770 um high, with its origin at the
+south-west corner. The core lies 1.62 um inside the east and west edges and
+1.08 um inside the north and south edges (specification, section 10.1). The
+SRAM row stands against the north edge of the core.
+
+3.2 Pin map
+-----------
+
+Every signal pin is a rectangle of 0.024 um by 0.084 um on the die edge, with
+its long side across the edge. The pins lie in the groups below, with the span
+of each group along its edge, counted from the south-west corner. No pin is on
+the north edge.
+
+==========================================  =====  =====  ======  =====================  =======
+Pins                                        Edge   Layer  Count   Span (um)              Run
+==========================================  =====  =====  ======  =====================  =======
+``s_smp_``                                  west   M4     27      y 186.444 to 188.940   closing
+``m_fft_``                                  west   M4     32      y 139.692 to 142.668   closing
+``s_tone_``                                 west   M4     93      y 57.228 to 139.596    closing
+``m_det_``                                  east   M4     52      y 101.964 to 106.860   closing
+``s_axil_``                                 south  M5     106     x 181.644 to 227.148   closing
+``aresetn``                                 south  M5     1       x 265.452              closing
+``sb_``                                     south  M5     37      x 272.652 to 294.444   closing
+``rst_n``                                   south  M5     1       x 298.860              closing
+``scan_en``, ``scan_in``, ``scan_out``      south  M5     33      x 299.724 to 328.620   closing
+``aclk``                                    south  M5     1       x 335.676              --
+``clk``                                     south  M5     1       x 336.684              --
+==========================================  =====  =====  ======  =====================  =======
+
+Pins within a group stand on the 0.096 um track pitch or a multiple of it.
+The clock pins are placed by script and do not move between runs. Every other
+pin is placed within its group's range by the pin placer.
+
+4 Clocks
 ========
 
-The block was closed to the conditions of section 11.1 of the specification and
-the port budgets of its section 11.2. The figures of the whole sign-off run
-stand in the README's table of targets and in ``runs/signoff_freeze.rst``.
+4.1 Clock pins
+--------------
 
-The neighbours must meet the following rules.
+clk (833.33 ps) and aclk (1666.66 ps) must come from one source, with aclk
+rising on every other rising edge of clk. The block times every path between
+them as a single-cycle path of clk with both pins at the same arrival, and it
+contains no synchronizer. Let d be the arrival of aclk at its pin less that of
+clk at its pin. The block's own paths between the clocks allow d from
+-33.5 ps to +9.8 ps (run closing). The upper end is the slack of the worst
+setup path of the block, from aclk to clk at SS, and the lower end the hold
+slack from aclk to clk at FF. The parent must keep d within that range, and
+at or below 0 where it can.
 
-* A budget is measured from the mean clock arrival at the block's registers, so
-  the parent's clock tree must balance the neighbours' registers to that
-  arrival, including the block's own insertion delay.
-* A neighbour that drives an input must launch it on a clock edge and have it at
-  the pin no later than the input budget after that edge. The pin must not
-  change before the edge, since every minimum delay is 0.
-* A neighbour that captures an output receives the data at the pin at least the
-  output budget before the next clock edge, and the data does not change before
-  the edge.
-* Every input must be driven at least as strongly as BUFx4_ASAP7_75t_R, and every
-  output must see a load of no more than 10 fF.
+4.2 Insertion delay
+-------------------
 
-7 SRAM model
-============
+The insertion delay of each tree, from its pin to the register clock pins, is
+given below. The tree figures come from the clock report of the routed
+block, with the 5% derates and the drivers of the block's constraints. The
+model figures are the nominal range of the model's clock tree arcs at a clock
+transition of 0.
+
+========================================  ========  ========  ========  ============
+Figure                                    SS (ps)   TT (ps)   FF (ps)   Run
+========================================  ========  ========  ========  ============
+clk insertion, latest register            313.3     --        215.0     closing
+clk skew                                  28.8      --        26.4      closing
+clk port-register spread                  20.7      --        13.7      closing
+aclk insertion, latest register           315.3     --        196.8     closing
+aclk skew                                 1.6       --        2.9       closing
+aclk port-register spread                 1.6       --        2.9       closing
+clk model insertion, earliest to latest   268.8     212.9     180.1     closing
+                                          to 309.2  to 246.9  to 213.9
+aclk model insertion, earliest to latest  298.0     226.4     186.8     closing
+                                          to 312.1  to 236.5  to 195.3
+========================================  ========  ========  ========  ============
+
+The parent's tree must clock the registers of the block's neighbours at the
+arrival of the block's clock pin plus the mean arrival of section 2.4, because
+every port budget counts from that mean. Any difference comes out of the
+neighbours' side of the budget. The block's port registers lie within 40 ps
+of one another (specification, section 11.3), so a neighbour balanced to the
+mean sees at most that spread.
+
+5 Port timing
+=============
+
+The port budgets are those of section 11.2 of the specification, and the
+hand-off constraints hold them. Every minimum delay is 0, so an input must
+not change before the block's mean arrival, and a neighbour that captures an
+output may need no hold time past that arrival. Every input must be driven at
+least as strongly as BUFx4_ASAP7_75t_R, and every output sees at most 10 fF.
+
+With the driver taken out and every minimum input delay at 0 from the
+sign-off's reference, no input has a negative hold slack at any corner. The
+smallest is +9.8 ps at FF (``s_axil_arvalid`` into ``u_csr.s_axil_rdata[20]``)
+and +37.4 ps at SS (``aresetn``), run closing. No input therefore
+needs the parent to hold it past the block's mean arrival. The reports stand
+in ``build/views-scratch/input_hold_MODE_CORNER.rpt``.
+
+6 Resets
+========
+
+Both resets are synchronous and active low, and each is registered once in its
+own clock domain before it fans out. Each can be asserted alone, with the
+outcome below (specification, section 2.3).
+
+===========  =====  =====================================================================
+Reset        Clock  Outcome when asserted alone
+===========  =====  =====================================================================
+``rst_n``    clk    stream ports stop accepting and offering, datapaths, tone buffer,
+                    estimator, loop and status bits are cleared, SRAM contents and the
+                    configuration registers are kept, and AXI4-Lite continues
+``aresetn``  aclk   AXI4-Lite ports stop accepting, every configuration register returns
+                    to its reset value, and clk traffic continues with those values
+===========  =====  =====================================================================
+
+The reset registers run on an ungated clock, and a reset takes effect only
+while its own clock runs: one edge registers it and the next clears the
+logic behind it.
+
+7 Scan
+======
+
+7.1 Chains
+----------
+
+Full scan uses 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched
+by location after placement. They hold 15,867 scan flops in all, and mix clk
+and aclk flops. The lengths are given below (run closing).
+
+=======================  ======  =========
+Chains                   Flops   Inverting
+=======================  ======  =========
+0, 3, 6, 9, 12           991     yes
+all others               992     no
+=======================  ======  =========
+
+Every scan flop gives its scan input inverted at QN, and the chain links QN
+to the next scan input through buffers alone, so a chain of odd length
+inverts. The order of each chain stands in the stitching report
+(``scan_chains.rpt``).
+
+7.2 Protocol
+------------
+
+A pattern is loaded and unloaded in shift mode, with ``scan_en`` at 1 and both
+clocks at 100 MHz from one source, edge-aligned. 992 shift cycles load or
+unload every chain. Capture is a func-mode cycle with ``scan_en`` at 0. The
+tester's delays are those of the shift-mode constraints, 2.0 ns of the 10 ns
+period on every port, from the mean arrival of the port's clock.
+
+7.3 Scan enable
+---------------
+
+Both modes hold ``scan_en`` by case analysis, so the models have no arc from
+it. Timed in shift mode as data, it reaches the scan flops after the delays
+below, with the slack of a switch between shift edges under the 2.0 ns budget
+(run closing).
+
+======  ================  ===============  ==============
+Corner  Delay (ps)        Setup slack      Hold slack
+======  ================  ===============  ==============
+ss      200.0 to 241.6    7643.1 ps        119.1 ps
+tt      145.3 to 181.0    7723.2 ps        95.7 ps
+ff      116.1 to 145.8    7767.6 ps        79.9 ps
+======  ================  ===============  ==============
+
+8 Power
+=======
+
+8.1 Grid connection
+-------------------
+
+The block has one supply pair, VDD and VSS, and no power domain. Its pins are
+the vertical M9 straps of its grid (specification, section 11.4), which run
+over the whole core. The parent's grid must connect to them with M9 straps
+that overlap them, and the parent routes no wire over the block below M9,
+because M1 to M8 are blocked. The straps are given below, with x counted from
+the die's west edge.
+
+=====  ======  =========  ========  =========================  =====================
+Net    Straps  Width      Pitch     Strap k (k = 0 to 15)      Extent
+=====  ======  =========  ========  =========================  =====================
+VSS    16      1.6 um     21.6 um   x 11.62 + 21.6 k           y 1.071 to 228.699 um
+VDD    16      1.6 um     21.6 um   x 14.22 + 21.6 k           y 1.071 to 228.699 um
+=====  ======  =========  ========  =========================  =====================
+
+Each VSS strap has its VDD strap 1.0 um to its east. The first pair is offset
+by half a pitch (10.8 um) from the core's west edge.
+
+8.2 IR drop
+-----------
+
+The static drop within the block was 3.0011% of the supply on the worst
+rail, VDD, and 2.66% on VSS (run closing), fed ideally along every M9 strap, against the limit of 3%
+of section 11.4 of the specification. The drop in the parent's grid up to the
+straps adds to it, and the block leaves no share of the 3% for it: the block
+itself exceeds the limit by 0.0011 points, at the north end of one channel
+between the SRAMs (157.68, 226.53). A grid with one more M6 pair along the
+SRAM row's north edge is in the flow and has not yet been signed off. The parent must feed the straps along their length, or the block's
+share must be set again at the parent's level.
+
+8.3 Power
+---------
+
+The block drew 92.5 mW on the testbench's workload at TT (run closing),
+about 132 mA from VDD at 0.70 V. The figure counts 3 mW for each SRAM,
+which is an estimate (section 9).
+
+9 SRAM model and estimates
+==========================
 
 The kit provides fakeram7_2048x39 as a LEF abstract, a Liberty for the typical
-corner alone (0.7 V, 25 °C) and a Verilog model, with no layout. The block's GDS
-therefore cannot contain the layout of its eight SRAMs. The typical Liberty is
-used at every corner with a derate of 10% instead of 5%, and each figure that
-rests on it is an estimate.
+corner alone (0.7 V, 25 °C) and a Verilog model, with no layout. The block's
+GDS therefore holds the SRAMs as their abstract, DRC and LVS do not see inside
+them, and the typical Liberty serves every corner with a derate of 10% in
+place of 5%.
 
-8 Estimates
-===========
-
-The figures below are estimates and will remain so until the reason given is
+The figures below are estimates and remain so until the reason given is
 removed.
 
-================================  =============================================================
-Figure                            Reason
-================================  =============================================================
-Timing of paths at SRAM pins      typical-only SRAM Liberty, derated by 10%
-SRAM power and IR drop            3 mW assumed for each SRAM
-Every timing figure so far        ideal clocks and estimated wires, with no routing or SPEF
-Cell count and area               before the clock tree, hold repair and routing
-================================  =============================================================
+====================================  ==================================================
+Figure                                Reason
+====================================  ==================================================
+Timing of paths at SRAM pins          typical-only SRAM Liberty, derated by 10%
+SRAM power and the IR drop            3 mW assumed for each SRAM
+Power of the block                    SRAM power assumed, workload of the testbench
+====================================  ==================================================
+
+10 What the views do not contain
+================================
+
+The views leave out the following.
+
+* The SRAMs' layout, which the kit does not ship.
+* Power tables and leakage in the timing models. Power is given in
+  section 8.3 only.
+* Antenna values in the abstract. ASAP7 has no antenna rules.
+* An arc from ``scan_en`` (section 7.3) and any timing of ``s_axil_bresp``
+  and ``s_axil_rresp``, which are constant.
+* A parasitic corner of its own for SS, TT or FF, since the kit has one set
+  of extraction rules.
+* Any power intent file, since the block has one supply and no domain.
+* The routed DEF, which stays in ``build/flow/final/`` and which the view check
+  reads for the pins.
