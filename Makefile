@@ -22,6 +22,7 @@ include tools/tools.mk
 include checks/checks.mk
 include checks/macro_drc.mk
 
+.PHONY: ir-estimate
 .PHONY: all ci synth outline outline-freeze floorplan pdn scan_swap place_global scan_stitch place_detail place ci-flow \
         cts route_global route_detail route final gds picture clock-report clock-report-selftest \
         equivalence check-floorplan check-floorplan-selftest clean-flow FORCE
@@ -354,6 +355,12 @@ check-floorplan: $(FLOORPLAN_DEF)
 
 check-floorplan-selftest:
 	$(PYTHON) checks/floorplan_check.py --selftest tests/cases/floorplan $(foreach lef,$(KIT_LEFS),--lef $(lef))
+
+# Static drop under one uniform activity, for comparing two grids; the
+# sign-off's figure comes from its own run on the workload.
+ir-estimate: $(BUILD)/final/$(TOP).odb
+	$(call run_layout_script,ir_estimate.tcl,$(BUILD)/ir_estimate.log)
+	@grep -h 'Worstcase IR drop\|Percentage drop' $(BUILD)/ir_estimate.log
 
 # Worst setup slack of each register-file port on the routed block at SS
 register-file-report: $(BUILD)/route_detail/$(TOP).odb
