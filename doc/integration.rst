@@ -350,7 +350,10 @@ of section 11.4 of the specification. The drop in the parent's grid up to the
 straps adds to it, and the block leaves no share of the 3% for it: the block
 itself exceeds the limit by 0.0011 points, at the north end of one channel
 between the SRAMs (157.68, 226.53). A grid with one more M6 pair along the
-SRAM row's north edge is in the flow and has not yet been signed off. The parent must feed the straps along their length, or the block's
+SRAM row's north edge is in the flow (commit 0090353). On that block a partial
+sign-off run (l6-partial) read 2.75% on VDD and 1.87% on VSS, which leaves
+0.25% of the supply to the parent; the views of this document are not yet
+rebuilt from it. The parent must feed the straps along their length, or the block's
 share must be set again at the parent's level.
 
 8.3 Power

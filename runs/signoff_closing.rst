@@ -94,5 +94,22 @@ activity with ideal sources on the M9 straps. It is not the sign-off's drop.
 At the north end of the b0 parity-1 channel it fell from 30.6 mV (the closing
 block) to 24.3 mV (run l6), and at the other channels from 22.6, 24.2 and 12.4
 to 18.4, 20.6 and 11.2 mV. The l6 block routed with no violation, SS setup
-+1.9 ps and FF hold +7.9 ps in the flow's own figures. No whole sign-off run
-has been made on it.
++1.9 ps and FF hold +7.9 ps in the flow's own figures.
+
+A partial sign-off run on the l6 block (l6-partial, ``signoff run ... --only
+power,ir,slack,electrical -j 4``, 50 min) passed all four checks and printed
+the lines below.
+
+::
+
+    PASS  electrical   13 of 13 items passed, 1807 s
+    PASS  slack        36 of 36 items passed, 1809 s
+    PASS  power        4 of 4 items passed, 1964 s
+    PASS  ir           2 of 2 items passed, 2787 s
+            drop/VDD: 2.7501 % (at most 3), 19.3 mV at clk_sram_5 (157.68, 226.53)
+            drop/VSS: 1.8679 % (at most 3), 13.1 mV at clk_sram_3 (256.824, 226.8)
+    figures: power_mw=91.159 setup_slack_ns=0.009351 hold_slack_ns=0.006531
+
+The worst VDD spot stayed where it was and fell from 21.0 to 19.3 mV. VSS fell
+from 18.6 to 13.1 mV. No whole sign-off run has been made on this block, so
+drc, lvs, gatesim, mutants and the other checks stand unconfirmed on it.
