@@ -23,3 +23,4 @@ l5,2026-12-20,55ed9be,gds,9.8,0,7.1,0,0,,,scan enable trunk fanout 8; no slew vi
 closing,2026-12-20,55ed9be,signoff (whole run),17.7,0,4.8,0,38 (M4.S.2 pending),14535.5,98148,make signoff from a clean checkout in 9355 s; SIGNOFF FAIL on ir (VDD 3.0011%); drc open on the pending M4.S.2 row; 26 checks and every own check pass
 l6,2026-12-20,0090353,gds,1.9,0,7.9,0,0,,,M6 supply pair along the SRAM row's north edge; own IR estimate at the worst channel 30.6 to 24.3 mV
 l6-partial,2026-12-20,0090353,signoff (power ir slack electrical),9.4,0,6.5,,,,,partial sign-off on the l6 block: IR VDD 2.75% VSS 1.87%; slack and electrical pass; power 91.2 mW
+l6-drc,2026-12-20,0090353,signoff (drc grid lvs),,,,,38 (M4.S.2 pending),,,partial sign-off on the l6 block: grid and lvs pass; drc open on the pending M4.S.2 row alone

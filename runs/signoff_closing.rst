@@ -111,5 +111,15 @@ the lines below.
     figures: power_mw=91.159 setup_slack_ns=0.009351 hold_slack_ns=0.006531
 
 The worst VDD spot stayed where it was and fell from 21.0 to 19.3 mV. VSS fell
-from 18.6 to 13.1 mV. No whole sign-off run has been made on this block, so
-drc, lvs, gatesim, mutants and the other checks stand unconfirmed on it.
+from 18.6 to 13.1 mV. A second partial run on the same block (l6-drc,
+``--only drc,grid,lvs -j 6``, 46 min) printed the lines below.
+
+::
+
+    PASS  grid         7 of 7 items passed, 422 s
+    PASS  lvs          7 of 7 items passed, 644 s
+    OPEN  drc          3 of 4 items passed, 2747 s
+            fail rule/M4.S.2: 38 of 'Min. horizontal spacing between M4 : 40nm' ... [open: tool: ...]
+
+No whole sign-off run has been made on this block, so gatesim, mutants, rtl,
+equiv, clocks and the other checks stand unconfirmed on it.
