@@ -295,6 +295,34 @@ views-check-selftest:
 	done; \
 	echo "views-check-selftest: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
+# The offset that the parent may leave between the clk and aclk pins, timed
+# from the hand-off views at SS and FF. The self-test points it at an empty
+# folder, where it must fail.
+CLOCK_PAIR_LOG := $(VIEWS_SCRATCH)/clock_pair
+
+# $(1) corner, $(2) log, $(3) settings
+define run_clock_pair
+	@mkdir -p $(dir $(2))
+	@CLOCK_PAIR_CORNER=$(1) $(3) timeout $(TOOL_TIMEOUT) $(LAYOUT_TOOL) -exit checks/clock_pair.tcl > $(2) 2>&1; \
+	    echo $$? > $(2).status
+endef
+
+.PHONY: clock-pair-report clock-pair-selftest
+clock-pair-report:
+	$(call run_clock_pair,ss,$(CLOCK_PAIR_LOG)_ss.log,)
+	$(call run_clock_pair,ff,$(CLOCK_PAIR_LOG)_ff.log,)
+	@for corner in ss ff; do \
+	    log=$(CLOCK_PAIR_LOG)_$$corner.log; grep '^clock-pair:' $$log; \
+	    grep -q "^clock-pair: $$corner d from" $$log && [ "$$(cat $$log.status)" = 0 ] || \
+	        { echo "clock-pair-report: FAIL, see $$log"; exit 1; }; done
+
+clock-pair-selftest:
+	@mkdir -p $(CLOCK_PAIR_LOG)_empty
+	$(call run_clock_pair,ff,$(CLOCK_PAIR_LOG)_selftest.log,CLOCK_PAIR_VIEWS=$(abspath $(CLOCK_PAIR_LOG)_empty))
+	@if grep -q '^clock-pair: FAIL' $(CLOCK_PAIR_LOG)_selftest.log && [ "$$(cat $(CLOCK_PAIR_LOG)_selftest.log.status)" != 0 ]; then \
+	    echo "clock-pair-selftest: PASS, the report fails without views"; \
+	else echo "clock-pair-selftest: FAIL, the report ran without views"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
