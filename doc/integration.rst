@@ -15,11 +15,12 @@ block specification* and its ports and registers in the *Koheru-PTU interface*.
 This document gives the views of the block and the rules that the parent
 design must keep.
 
-The figures of the views and of the routed block come from run closing, the
-build of commit 55ed9be from a clean checkout by ``make signoff``. It replaced
-run closing-1 of commit 0fe1200, which was stopped before it finished. The
-other figures name their run. Runs route-freeze and so-freeze are recorded in
-``runs/``.
+The figures of the views and of the routed block come from run release, the
+build of commit 5f0dfa8 from a clean checkout by ``make signoff``. It replaced
+run closing of commit 55ed9be, whose block exceeded the IR drop limit. A few
+figures that were not measured again on run release still come from run
+closing, and the text says so where they are given. The other figures name
+their run. Runs route-freeze and so-freeze are recorded in ``runs/``.
 
 2 Views
 =======
@@ -77,8 +78,8 @@ A model contains the setup and hold of every input against its clock pin, the
 clock-to-output of every output, the insertion delay of each clock tree
 (``min_clock_tree_path`` and ``max_clock_tree_path``) and the capacitance of
 every input. That capacitance lumps the net from the pin to the first cells,
-which is up to 15.0 fF on the west edge (``s_smp_tdata[19]``) and 15.6 fF at
-``scan_en`` (FF models, run closing).
+which is up to 15.4 fF on the west edge (``s_smp_tdata[19]``) and 20.9 fF at
+``scan_en`` (FF models, run release).
 
 The delay arcs of a model are nominal. The parent applies its own on-chip
 variation to them as to any cell, and its own clock uncertainty to the
@@ -106,18 +107,18 @@ given below.
 ======  ===============  ================  =======
 Corner  clk mean (ps)    aclk mean (ps)    Run
 ======  ===============  ================  =======
-ss      296.9            314.7             closing
-tt      232.9            237.6             closing
-ff      199.4            195.0             closing
+ss      308.3            325.9             release
+tt      240.8            246.6             release
+ff      205.2            202.9             release
 ======  ===============  ================  =======
 
 The sign-off timer takes the arrival at one reference register near the mean,
 whose clock path it derates early and late like any other, and credits with
 the common path where it shares one with the launching register. Timed with
-the hand-off files, the port slacks of the block differ from the sign-off's
-by -16.7 to +22.9 ps at SS and -9.3 to +14.4 ps at FF (run closing). The
-hand-off files keep the mean, as the specification defines the budgets from
-it.
+the hand-off files, the port slacks of the block differed from the sign-off's
+by -16.7 to +22.9 ps at SS and -9.3 to +14.4 ps at FF on run closing. This
+comparison was not made again on run release. The hand-off files keep the
+mean, as the specification defines the budgets from it.
 
 2.5 View check
 --------------
@@ -141,12 +142,13 @@ Both sides of the comparison see the same transitions and loads. The
 transitions at the ports are 0 and fall on the first index of the model's
 tables, while the output load of 10 fF falls between two load points of
 every output table, and every value is written to 0.01 ps. The largest
-difference over the six scenarios was 0.97 ps (``s_axil_awaddr[10]``, TT, run
-closing). The tolerance is 2 ps, a little over twice that. The faults that the
-check must find are far larger. The FF model read as the SS one was 327 ps
-off (``make views-check-selftest`` on the views of run closing), and on the
-views of the block before closure the func model at SS timed without the
-derates was 21 to 31 ps off at every output.
+difference over the six scenarios was 0.70 ps (``s_axil_araddr[1]``, FF, run
+release). The tolerance is 2 ps, nearly three times that. The faults that the
+check must find are far larger. The FF model read as the SS one was 325.3 ps
+off (``make views-check-selftest`` on the views of run release, 6 of 6 bad
+inputs failed). On the views of the block before
+closure, the func model at SS timed without the derates was 21 to 31 ps off at
+every output.
 
 3 Outline and pins
 ==================
@@ -170,15 +172,15 @@ the north edge.
 ==========================================  =====  =====  ======  =====================  =======
 Pins                                        Edge   Layer  Count   Span (um)              Run
 ==========================================  =====  =====  ======  =====================  =======
-``s_smp_``                                  west   M4     27      y 186.444 to 188.940   closing
-``m_fft_``                                  west   M4     32      y 139.692 to 142.668   closing
-``s_tone_``                                 west   M4     93      y 57.228 to 139.596    closing
-``m_det_``                                  east   M4     52      y 101.964 to 106.860   closing
-``s_axil_``                                 south  M5     106     x 181.644 to 227.148   closing
-``aresetn``                                 south  M5     1       x 265.452              closing
-``sb_``                                     south  M5     37      x 272.652 to 294.444   closing
-``rst_n``                                   south  M5     1       x 298.860              closing
-``scan_en``, ``scan_in``, ``scan_out``      south  M5     33      x 299.724 to 328.620   closing
+``s_smp_``                                  west   M4     27      y 186.444 to 188.940   release
+``m_fft_``                                  west   M4     32      y 139.692 to 142.668   release
+``s_tone_``                                 west   M4     93      y 57.228 to 139.596    release
+``m_det_``                                  east   M4     52      y 101.964 to 106.860   release
+``s_axil_``                                 south  M5     106     x 181.644 to 227.148   release
+``aresetn``                                 south  M5     1       x 265.452              release
+``sb_``                                     south  M5     37      x 272.652 to 294.444   release
+``rst_n``                                   south  M5     1       x 298.860              release
+``scan_en``, ``scan_in``, ``scan_out``      south  M5     33      x 299.724 to 328.620   release
 ``aclk``                                    south  M5     1       x 335.676              --
 ``clk``                                     south  M5     1       x 336.684              --
 ==========================================  =====  =====  ======  =====================  =======
@@ -197,11 +199,21 @@ clk (833.33 ps) and aclk (1666.66 ps) must come from one source, with aclk
 rising on every other rising edge of clk. The block times every path between
 them as a single-cycle path of clk with both pins at the same arrival, and it
 contains no synchronizer. Let d be the arrival of aclk at its pin less that of
-clk at its pin. The block's own paths between the clocks allow d from
--33.5 ps to +9.8 ps (run closing). The upper end is the slack of the worst
-setup path of the block, from aclk to clk at SS, and the lower end the hold
-slack from aclk to clk at FF. The parent must keep d within that range, and
-at or below 0 where it can.
+clk at its pin. A later aclk takes from the setup slack of the paths from aclk
+to clk and from the hold slack of those from clk to aclk, and an earlier one
+from the other two. ``make clock-pair-report`` times the four from the
+hand-off views at SS and FF, and gives the range below (run release).
+
+======  ==========================  ==========================  ================
+Corner  aclk to clk (setup, hold)   clk to aclk (setup, hold)   d allowed (ps)
+======  ==========================  ==========================  ================
+ss      +1.9 ps, +110.8 ps          +428.4 ps, +35.0 ps         -110.8 to +1.9
+ff      +360.7 ps, +41.4 ps         +614.4 ps, +12.8 ps         -41.4 to +12.8
+======  ==========================  ==========================  ================
+
+The parent must therefore keep d between -41.4 ps and +1.9 ps, and at or
+below 0 where it can. The sign-off timer reads the worst setup path from aclk
+to clk at +9.4 ps, so the range above is the tighter of the two.
 
 4.2 Insertion delay
 -------------------
@@ -215,16 +227,16 @@ transition of 0.
 ========================================  ========  ========  ========  ============
 Figure                                    SS (ps)   TT (ps)   FF (ps)   Run
 ========================================  ========  ========  ========  ============
-clk insertion, latest register            313.3     --        215.0     closing
-clk skew                                  28.8      --        26.4      closing
-clk port-register spread                  20.7      --        13.7      closing
-aclk insertion, latest register           315.3     --        196.8     closing
-aclk skew                                 1.6       --        2.9       closing
-aclk port-register spread                 1.6       --        2.9       closing
-clk model insertion, earliest to latest   268.8     212.9     180.1     closing
-                                          to 309.2  to 246.9  to 213.9
-aclk model insertion, earliest to latest  298.0     226.4     186.8     closing
-                                          to 312.1  to 236.5  to 195.3
+clk insertion, latest register            318.8     --        215.7     release
+clk skew                                  24.4      --        20.2      release
+clk port-register spread                  17.1      --        12.4      release
+aclk insertion, latest register           327.4     --        204.4     release
+aclk skew                                 2.6       --        2.9       release
+aclk port-register spread                 2.6       --        2.9       release
+clk model insertion, earliest to latest   278.2     221.5     187.0     release
+                                          to 316.8  to 247.9  to 215.1
+aclk model insertion, earliest to latest  308.8     235.2     194.4     release
+                                          to 324.3  to 246.1  to 203.0
 ========================================  ========  ========  ========  ============
 
 The parent's tree must clock the registers of the block's neighbours at the
@@ -245,10 +257,22 @@ least as strongly as BUFx4_ASAP7_75t_R, and every output sees at most 10 fF.
 
 With the driver taken out and every minimum input delay at 0 from the
 sign-off's reference, no input has a negative hold slack at any corner. The
-smallest is +9.8 ps at FF (``s_axil_arvalid`` into ``u_csr.s_axil_rdata[20]``)
-and +37.4 ps at SS (``aresetn``), run closing. No input therefore
-needs the parent to hold it past the block's mean arrival. The reports stand
-in ``build/views-scratch/input_hold_MODE_CORNER.rpt``.
+smallest is +7.5 ps at FF and +32.2 ps at SS, both from ``aresetn`` into its
+register ``arst`` (run release). No input therefore needs the parent to hold
+it past the block's mean arrival. The reports stand in
+``build/views-scratch/input_hold_MODE_CORNER.rpt``.
+
+5.1 Hold margin at the parent
+-----------------------------
+
+The block has little hold margin of its own. Its worst hold slack at FF, with
+the block timed alone by the sign-off command, is +6.5 ps (run
+release). Flat timing of a parent with the block's netlist and SPEF may read
+hold inside the block a few picoseconds worse than the block alone, and a
+difference of 4 to 6 ps was seen on another design on this kit. The parent
+must therefore time hold flat at FF with the block's netlist and SPEF. A path
+that misses must be mended on the parent's side of the port, or a block with
+more hold margin must be asked for.
 
 6 Resets
 ========
@@ -279,7 +303,7 @@ logic behind it.
 
 Full scan uses 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched
 by location after placement. They hold 15,867 scan flops in all, and mix clk
-and aclk flops. The lengths are given below (run closing).
+and aclk flops. The lengths are given below (run release).
 
 =======================  ======  =========
 Chains                   Flops   Inverting
@@ -308,14 +332,14 @@ period on every port, from the mean arrival of the port's clock.
 Both modes hold ``scan_en`` by case analysis, so the models have no arc from
 it. Timed in shift mode as data, it reaches the scan flops after the delays
 below, with the slack of a switch between shift edges under the 2.0 ns budget
-(run closing).
+(run release).
 
 ======  ================  ===============  ==============
 Corner  Delay (ps)        Setup slack      Hold slack
 ======  ================  ===============  ==============
-ss      200.0 to 241.6    7643.1 ps        119.1 ps
-tt      145.3 to 181.0    7723.2 ps        95.7 ps
-ff      116.1 to 145.8    7767.6 ps        79.9 ps
+ss      210.6 to 258.8    7626.4 ps        128.8 ps
+tt      158.9 to 198.0    7709.2 ps        103.7 ps
+ff      129.1 to 161.0    7754.9 ps        87.3 ps
 ======  ================  ===============  ==============
 
 8 Power
@@ -344,23 +368,20 @@ by half a pitch (10.8 um) from the core's west edge.
 8.2 IR drop
 -----------
 
-The static drop within the block was 3.0011% of the supply on the worst
-rail, VDD, and 2.66% on VSS (run closing), fed ideally along every M9 strap, against the limit of 3%
+The static drop within the block was 2.75% of the supply on the worst rail,
+VDD (19.3 mV at the SRAM clock buffers at (157.68, 226.53), the north end of
+one channel between the SRAMs), and 1.87% on VSS (13.1 mV), run release. The
+sign-off fed each rail ideally over its 16 M9 straps, against the limit of 3%
 of section 11.4 of the specification. The drop in the parent's grid up to the
-straps adds to it, and the block leaves no share of the 3% for it: the block
-itself exceeds the limit by 0.0011 points, at the north end of one channel
-between the SRAMs (157.68, 226.53). A grid with one more M6 pair along the
-SRAM row's north edge is in the flow (commit 0090353). On that block a partial
-sign-off run (l6-partial) read 2.75% on VDD and 1.87% on VSS, which leaves
-0.25% of the supply to the parent; the views of this document are not yet
-rebuilt from it. The parent must feed the straps along their length, or the block's
-share must be set again at the parent's level.
+straps adds to it, and the block leaves 0.25% of the supply for it. The parent
+must feed the straps along their length, or the block's share must be set
+again at the parent's level.
 
 8.3 Power
 ---------
 
-The block drew 92.5 mW on the testbench's workload at TT (run closing),
-about 132 mA from VDD at 0.70 V. The figure counts 3 mW for each SRAM,
+The block drew 91.2 mW on the testbench's workload at TT (run release),
+about 130 mA from VDD at 0.70 V. The figure counts 3 mW for each SRAM,
 which is an estimate (section 9).
 
 9 SRAM model and estimates

@@ -24,3 +24,4 @@ closing,2026-12-20,55ed9be,signoff (whole run),17.7,0,4.8,0,38 (M4.S.2 pending),
 l6,2026-12-20,0090353,gds,1.9,0,7.9,0,0,,,M6 supply pair along the SRAM row's north edge; own IR estimate at the worst channel 30.6 to 24.3 mV
 l6-partial,2026-12-20,0090353,signoff (power ir slack electrical),9.4,0,6.5,,,,,partial sign-off on the l6 block: IR VDD 2.75% VSS 1.87%; slack and electrical pass; power 91.2 mW
 l6-drc,2026-12-20,0090353,signoff (drc grid lvs),,,,,38 (M4.S.2 pending),,,partial sign-off on the l6 block: grid and lvs pass; drc open on the pending M4.S.2 row alone
+release,2026-12-20,5f0dfa8,signoff (whole run),9.4,0,6.5,0,38 (M4.S.2 pending),14685.3,99098,make signoff from a clean checkout in 8020 s under sign-off 1.6d; SIGNOFF OPEN with drc open on the pending M4.S.2 row alone; 27 checks and every own check pass; IR VDD 2.75% VSS 1.87%

@@ -3,16 +3,16 @@ koheru_ptu,bench_drain_cycles,8192
 koheru_ptu,bench_sample_beats_per_kcycle,800
 koheru_ptu,bench_tone_lanes,1
 koheru_ptu,bench_tone_latency_cycles,33
-koheru_ptu,cell_area_um2,14535.5
+koheru_ptu,cell_area_um2,14685.3
 koheru_ptu,core_area_um2,77715.6
 koheru_ptu,die_area_um2,79197.6
 koheru_ptu,drain_excess_cycles,0
 koheru_ptu,excepted_endpoints,0
 koheru_ptu,exceptions,2
-koheru_ptu,hold_slack_ns,0.004839
+koheru_ptu,hold_slack_ns,0.006531
 koheru_ptu,period_ns,0.83333
-koheru_ptu,power_mw,92.5001
-koheru_ptu,setup_slack_ns,0.017658
+koheru_ptu,power_mw,91.1594
+koheru_ptu,setup_slack_ns,0.009351
 koheru_ptu,synth_cells,88945
 koheru_ptu,timed_endpoints,64560
-koheru_ptu,wire_length_um,624577
+koheru_ptu,wire_length_um,626816
