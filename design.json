@@ -49,7 +49,7 @@
       "+test=restart",
       "+test=fill_stress",
       "+test=axi",
-      "+test=update_delay0,corner_pulse,corner_fit"
+      "+test=update_delay0,corner_pulse,corner_fit,pilot_zero"
     ]
   },
   "spec": "doc/specification.rst",

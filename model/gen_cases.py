@@ -377,12 +377,35 @@ CORNERS = {
     "corner_pulse":  dict(source="plus40_3sym", symbols=2, nsym=2, length=1029, delay=2,
                           outputs=512, second_nsym=1,
                           registers=dict(CFO_GAIN=0x7FFF7FFF, NCO_LIMIT=0xFFFFFF)),
+    "pilot_zero":    dict(source="plus40_3sym", symbols=2, nsym=2, length=1536, delay=1,
+                          outputs=2 * 1536 + 512, zero_pilots=True),
 }
 
 
 def last_pilot(tone_beats, symbol):
     flagged = [k for k in range(FFT_SIZE) if tone_beats[symbol * FFT_SIZE + k][2]]
     return flagged[ptu.PILOTS_PER_CHAIN - 1] if len(flagged) >= ptu.PILOTS_PER_CHAIN else FFT_SIZE - 1
+
+
+def zero_pilot_in_phase(tone_beats, symbols):
+    """Pilots with I = 0, on the edge of the fold of section 4.4 step 1.
+
+    In every symbol, chain 0 gets I = 0 on even pilots and chain 1 on pilots
+    1, 5, 9 and so on, and the 64th pilot is zero on both chains.
+    """
+    beats = list(tone_beats)
+    for symbol in range(symbols):
+        flagged = [k for k in range(FFT_SIZE) if beats[symbol * FFT_SIZE + k][2]]
+        for number, k in enumerate(flagged[:ptu.PILOTS_PER_CHAIN]):
+            index, start, pilot, last, tone0, tone1 = beats[symbol * FFT_SIZE + k]
+            if number == ptu.PILOTS_PER_CHAIN - 1:
+                tone0, tone1 = (0, 0), (0, 0)
+            if number % 2 == 0:
+                tone0 = (0, tone0[1])
+            if number % 4 == 1:
+                tone1 = (0, tone1[1])
+            beats[symbol * FFT_SIZE + k] = (index, start, pilot, last, tone0, tone1)
+    return beats
 
 
 def packet_starts(outputs):
@@ -405,6 +428,8 @@ def run_corner(name, corner, source):
 
     # tone side
     tone_beats = source["tone_beats"][:corner["symbols"] * FFT_SIZE]
+    if corner.get("zero_pilots"):
+        tone_beats = zero_pilot_in_phase(tone_beats, corner["symbols"])
     sent, error_symbol, skipped = list(tone_beats), corner.get("error", 0), 0
     if error_symbol:
         skipped = last_pilot(tone_beats, error_symbol) + 1

@@ -1654,6 +1654,37 @@ module koheru_ptu_tb;
         finish_corner("corner_fit", TONE_ORDER);
     endtask
 
+    // pilots whose in-phase part is 0 in the reference and the tracked symbol
+    task automatic run_pilot_zero();
+        int zero_in_phase [2][2];
+        int zero_pilots   [2];
+
+        load_case(0, "pilot_zero");
+        if (n_sym[0] != 2)
+            abort("pilot_zero: the case must have a reference and a tracked symbol");
+        for (int j = 0; j < 2; j++) begin
+            int pilots = 0;
+            zero_in_phase[j] = '{0, 0};
+            zero_pilots[j]   = 0;
+            for (int k = 0; k < TONES && pilots < 64; k++) begin
+                logic [90:0] beat = case_tone(0, j, k);
+                if (beat[88]) begin
+                    pilots++;
+                    zero_in_phase[j][0] += (beat[18:0] == 0);
+                    zero_in_phase[j][1] += (beat[56:38] == 0);
+                    zero_pilots[j]      += (beat[75:0] == 0);
+                end
+            end
+            if (zero_in_phase[j][0] == 0 || zero_in_phase[j][1] == 0 || zero_pilots[j] == 0)
+                abort($sformatf("pilot_zero: symbol %0d needs pilots with I = 0 on both chains and a zero pilot", j));
+            note($sformatf("symbol %0d: %0d and %0d pilots with I = 0 on chains 0 and 1, %0d zero", j,
+                           zero_in_phase[j][0], zero_in_phase[j][1], zero_pilots[j]));
+        end
+        configure(0);
+        start_corner(0);
+        finish_corner("pilot_zero", 0);
+    endtask
+
     // The earlier packet's output (1 + D) L needs pair K of the new packet, so
     // it is formed after the pulse, and its update has long arrived.
     task automatic run_corner_pulse();
@@ -2067,7 +2098,8 @@ module koheru_ptu_tb;
             "late":                                         return 300000;
             "aclk_reset":                                   return 120000;
             "status_race", "corner_fit":                    return 60000;
-            "axi", "update_delay0", "corner_pulse":         return 40000;
+            "axi", "update_delay0", "corner_pulse",
+            "pilot_zero":                                   return 40000;
             default:                                        return 0;
         endcase
     endfunction
@@ -2191,6 +2223,7 @@ module koheru_ptu_tb;
                 "update_delay0": run_update_delay0();
                 "corner_fit":    run_corner_fit();
                 "corner_pulse":  run_corner_pulse();
+                "pilot_zero":    run_pilot_zero();
                 default:         abort($sformatf("unknown run %s", test_name));
             endcase
             if (det_q.size() != 0)

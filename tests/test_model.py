@@ -17,7 +17,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import ptu_model as ptu  # noqa: E402
 
 CASE_NAMES = ("plus40_3sym", "minus40_3sym", "plus40_6sym", "minus40_6sym", "late_6sym", "late_7sym",
-              "update_delay0", "corner_fit", "corner_pulse")
+              "update_delay0", "corner_fit", "corner_pulse", "pilot_zero")
 CASE_FILES = ("params.hex", "smp_in.hex", "fft_out.hex", "tone_in.hex", "det_out.hex",
               "tone_gate.hex")
 
@@ -88,6 +88,14 @@ def test_sincos_accuracy():
     (150000, 150000, 0x2000), (-150000, -150000, 0xA000),
 ])
 def test_angle_axes(i_value, q_value, expected):
+    assert ptu.angle(i_value, q_value) == expected
+
+
+# I = 0 takes the unfolded branch, so a zero pilot gives the sum of the table
+@pytest.mark.parametrize("i_value, q_value, expected", [
+    (0, 0, 0x4707), (0, 1, 0x4707), (0, -1, 0xB8F9),
+])
+def test_angle_in_phase_zero(i_value, q_value, expected):
     assert ptu.angle(i_value, q_value) == expected
 
 
