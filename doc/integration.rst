@@ -17,10 +17,10 @@ design must keep.
 
 The figures of the views and of the routed block come from run release, the
 build of commit 5f0dfa8 from a clean checkout by ``make signoff``. It replaced
-run closing of commit 55ed9be, whose block exceeded the IR drop limit. A few
-figures that were not measured again on run release still come from run
-closing, and the text says so where they are given. The other figures name
-their run. Runs route-freeze and so-freeze are recorded in ``runs/``.
+run closing of commit 55ed9be, whose block exceeded the IR drop limit. The port
+slack comparison of section 2.4 was not made again and still comes from run
+closing. ``make views-check-selftest`` and ``make clock-pair-report`` were run
+on the views of run release after it ended. The other figures name their run. Runs route-freeze and so-freeze are recorded in ``runs/``.
 
 2 Views
 =======
