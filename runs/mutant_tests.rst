@@ -144,8 +144,10 @@ failed the shared one in ``pilot_zero``, as below.
 * A partial sign-off run on the working tree with ``pilot_zero`` (run
   fn-check, ``--only lock,design,bench,coverage,mutants -j 8``, 417 s) passed
   all five checks, with bench 16 of 16, and left the same three survivors
-  (27 of 30 and 20 of 20). No whole sign-off has been run with the new run, so
-  gatesim on the netlists has not run it.
+  (27 of 30 and 20 of 20). A second partial run (gs-check, ``--only gatesim -j 8``, 937 s) on the
+  synthesized and final netlists of run release passed 24 of 24, the shared
+  entry with ``pilot_zero`` included. No whole sign-off has been run with the
+  new run.
 * No bench was built with three lanes, where the write queues can fill and
   mutant 0 could be seen.
 * The bench ran in Verilator alone, not in the four-state simulator.

@@ -26,3 +26,4 @@ l6-partial,2026-12-20,0090353,signoff (power ir slack electrical),9.4,0,6.5,,,,,
 l6-drc,2026-12-20,0090353,signoff (drc grid lvs),,,,,38 (M4.S.2 pending),,,partial sign-off on the l6 block: grid and lvs pass; drc open on the pending M4.S.2 row alone
 release,2026-12-20,5f0dfa8,signoff (whole run),9.4,0,6.5,0,38 (M4.S.2 pending),14685.3,99098,make signoff from a clean checkout in 8020 s under sign-off 1.6d; SIGNOFF OPEN with drc open on the pending M4.S.2 row alone; 27 checks and every own check pass; IR VDD 2.75% VSS 1.87%
 fn-check,2026-12-20,5f0dfa8 + pilot_zero (working tree),signoff (lock design bench coverage mutants),,,,,,,,bench with the new pilot_zero run: 5 checks pass; mutants 27/30 and 20/20 with the same three survivors, each shown equivalent at the ports (runs/mutant_tests.rst)
+gs-check,2026-12-20,5f0dfa8 netlists + pilot_zero bench,signoff (gatesim),,,,,,,,gate simulation of the synthesized and final netlists of run release with the new pilot_zero run: 24 of 24 pass
