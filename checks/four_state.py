@@ -3,11 +3,12 @@
 # four_state.py -- reset-less RTL copy and verdict of the run
 # ----------------------------------------------------------------------------
 
-import argparse
 import os
 import re
 import shutil
 import sys
+
+from sim_verdict import CheckFailed, add_verdict_parser, new_parser, read_result, run
 
 NAME = "four-state"
 RESULT_LINE = re.compile(r"^FOUR STATE (PASS|FAIL) outputs (\d+) bits (\d+) cycles (\d+)(?: unknown((?: \S+)+))?\s*$")
@@ -16,10 +17,6 @@ RESULT_LINE = re.compile(r"^FOUR STATE (PASS|FAIL) outputs (\d+) bits (\d+) cycl
 # leaves s_axil_awready unknown until the first write.
 MUTATED_FILE = "rtl/ptu_csr.sv"
 MUTATION = re.compile(r"(if \(arst\) begin\n)[ \t]*address_held <= 1'b0;\n")
-
-
-class CheckFailed(Exception):
-    pass
 
 
 def mutate(arguments):
@@ -40,15 +37,7 @@ def mutate(arguments):
 
 
 def verdict(arguments):
-    with open(arguments.status) as stream:
-        status = int(stream.read().strip() or -1)
-    with open(arguments.log) as stream:
-        results = [RESULT_LINE.match(line) for line in stream if line.startswith("FOUR STATE")]
-    results = [match for match in results if match]
-    where = "%s, %s s" % (arguments.label, arguments.seconds)
-    if len(results) != 1:
-        return False, "no result line in %s, simulator exit %d (%s)" % (arguments.log, status, where)
-    outcome, outputs, bits, cycles, unknown = results[0].groups()
+    (outcome, outputs, bits, cycles, unknown), status, where = read_result(arguments, "FOUR STATE", RESULT_LINE)
     figure = "%s outputs (%s bits) over %s cycles" % (outputs, bits, cycles)
     if outcome == "PASS" and status == 0:
         return True, "%s known (%s)" % (figure, where)
@@ -58,30 +47,15 @@ def verdict(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    commands = parser.add_subparsers(dest="command", required=True)
+    parser, commands = new_parser()
 
     copy = commands.add_parser("mutate")
     copy.add_argument("-o", dest="output", required=True)
     copy.add_argument("files", nargs="+")
 
-    judge = commands.add_parser("verdict")
-    judge.add_argument("--log", required=True)
-    judge.add_argument("--status", required=True)
-    judge.add_argument("--label", required=True)
-    judge.add_argument("--seconds", default="?")
+    add_verdict_parser(commands)
 
-    arguments = parser.parse_args()
-    try:
-        if arguments.command == "mutate":
-            mutate(arguments)
-            return 0
-        passed, figure = verdict(arguments)
-    except (CheckFailed, OSError, ValueError) as error:
-        print("CHECK %s FAIL %s" % (NAME, error))
-        return 1
-    print("CHECK %s %s %s" % (NAME, "PASS" if passed else "FAIL", figure))
-    return 0 if passed else 1
+    return run(NAME, parser, {"mutate": mutate, "verdict": verdict})
 
 
 if __name__ == "__main__":

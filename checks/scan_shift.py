@@ -3,17 +3,14 @@
 # scan_shift.py -- chain map, cut chain and verdict of the flush
 # ----------------------------------------------------------------------------
 
-import argparse
 import re
 import sys
+
+from sim_verdict import CheckFailed, add_verdict_parser, new_parser, read_result, run
 
 NAME = "scan-shift"
 CHAIN_LINE = re.compile(r"^chain\s+(\d+)\s+flops\s+(\d+)\s+wire\s+\S+\s+um\s+first\s+(\S+)\s+last\s+(\S+)\s*$")
 RESULT_LINE = re.compile(r"^SCAN SHIFT (PASS|FAIL) chains (\d+) flops (\d+) shifts (\d+)(?: broken((?: \d+)+))?\s*$")
-
-
-class CheckFailed(Exception):
-    pass
 
 
 # ----------------------------------------------------------------------------
@@ -85,15 +82,7 @@ def cut_chain(arguments):
 # ----------------------------------------------------------------------------
 
 def verdict(arguments):
-    with open(arguments.status) as stream:
-        status = int(stream.read().strip() or -1)
-    with open(arguments.log) as stream:
-        results = [RESULT_LINE.match(line) for line in stream if line.startswith("SCAN SHIFT")]
-    results = [match for match in results if match]
-    where = "%s, %s s" % (arguments.label, arguments.seconds)
-    if len(results) != 1:
-        return False, "no result line in %s, simulator exit %d (%s)" % (arguments.log, status, where)
-    outcome, chains, flops, shifts, broken = results[0].groups()
+    (outcome, chains, flops, shifts, broken), status, where = read_result(arguments, "SCAN SHIFT", RESULT_LINE)
     figure = "%s chains, %s flops, %s shifts" % (chains, flops, shifts)
     if outcome == "PASS" and status == 0 and int(chains) == arguments.chains:
         return True, "%s (%s)" % (figure, where)
@@ -103,8 +92,7 @@ def verdict(arguments):
 
 
 def main():
-    parser = argparse.ArgumentParser()
-    commands = parser.add_subparsers(dest="command", required=True)
+    parser, commands = new_parser()
 
     chain_map = commands.add_parser("map")
     chain_map.add_argument("--report", required=True)
@@ -118,27 +106,10 @@ def main():
     cut.add_argument("--netlist", required=True)
     cut.add_argument("-o", dest="output", required=True)
 
-    judge = commands.add_parser("verdict")
-    judge.add_argument("--log", required=True)
-    judge.add_argument("--status", required=True)
+    judge = add_verdict_parser(commands)
     judge.add_argument("--chains", type=int, required=True)
-    judge.add_argument("--label", required=True)
-    judge.add_argument("--seconds", default="?")
 
-    arguments = parser.parse_args()
-    try:
-        if arguments.command == "map":
-            write_map(arguments)
-            return 0
-        if arguments.command == "cut":
-            cut_chain(arguments)
-            return 0
-        passed, figure = verdict(arguments)
-    except (CheckFailed, OSError, ValueError) as error:
-        print("CHECK %s FAIL %s" % (NAME, error))
-        return 1
-    print("CHECK %s %s %s" % (NAME, "PASS" if passed else "FAIL", figure))
-    return 0 if passed else 1
+    return run(NAME, parser, {"map": write_map, "cut": cut_chain, "verdict": verdict})
 
 
 if __name__ == "__main__":
