@@ -21,6 +21,7 @@ endif
 include tools/tools.mk
 include checks/checks.mk
 include checks/macro_drc.mk
+include flow/eco.mk
 
 .PHONY: ir-estimate
 .PHONY: all ci synth outline outline-freeze floorplan pdn scan_swap place_global scan_stitch place_detail place ci-flow \
@@ -60,6 +61,10 @@ ROUTE_GLOBAL_INPUTS := $(BUILD)/cts/$(TOP).odb flow/route_global.tcl $(LATE) flo
 ROUTE_DETAIL_INPUTS := $(BUILD)/route_global/$(TOP).odb flow/route_detail.tcl $(LATE) flow/settings/place.tcl \
                        flow/settings/cts.tcl flow/settings/route.tcl
 FINAL_INPUTS        := $(BUILD)/route_detail/$(TOP).odb flow/finish.tcl $(LATE) flow/settings/route.tcl
+
+# The release 1.0 build rules stand unless BUILD names the ECO's folder, whose
+# synthesis, routed and final databases come from the rules of flow/eco.mk.
+ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -123,6 +128,8 @@ $(BUILD)/final/$(TOP).odb: $(BUILD)/final/inputs.sha
 
 final: $(BUILD)/final/$(TOP).odb
 	@cat $(BUILD)/final/check_placement.rpt 2>/dev/null; grep -h '^fill:' $(BUILD)/finish/finish.log
+
+endif
 
 # The CI flow ends once the chains are stitched on the global placement, so
 # that its netlist is complete for the equivalence check, and reads the shift
@@ -404,8 +411,27 @@ register-file-report: $(BUILD)/route_detail/$(TOP).odb
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: gds picture views clock-report register-file-report
+.PHONY: signoff signoff-1.0 signoff-1.1
+
+# Revision 1.1: the release 1.0 database is rebuilt, the ECO is applied to it,
+# and the views, own checks and sign-off of revision 1.1 run on its result.
+ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD)
+
+signoff: signoff-1.1
+
+signoff-1.1:
+	$(MAKE) --no-print-directory final gds
+	$(ECO_MAKE) eco gds picture views clock-report register-file-report
+	@status=0; \
+	$(ECO_MAKE) own-checks CHAIN_REPORT=$(ECO_BUILD)/eco_edit/scan_chains.rpt \
+	    FOUR_STATE_RTL="$$($(ECO_MAKE) -s eco-rtl-list)" || status=1; \
+	$(ECO_MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_BUILD)/final/$(TOP).def views-check || status=1; \
+	signoff run signoff/koheru_ptu_1v1.toml -D eco=$(ECO_BUILD) -D base=$(BUILD) -j $(SIGNOFF_JOBS) \
+	    $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+
+# Release 1.0 on its own configuration, from the 1.0 build
+signoff-1.0: gds views clock-report register-file-report
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) check-floorplan views-check || status=1; \
