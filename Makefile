@@ -272,6 +272,10 @@ views-check-selftest:
 	@head -c 20000000 $(VIEWS)/$(TOP).spef > $(VIEWS_SELFTEST)/spef_cut.spef
 	@grep -v 'get_ports m_fft_tready' $(VIEWS)/$(TOP)_func_ss.sdc > $(VIEWS_SELFTEST)/delay_removed.sdc
 	@sed 's/^library ($(TOP)_func_ff)/library ($(TOP)_func_ss)/' $(VIEWS)/$(TOP)_func_ff.lib > $(VIEWS_SELFTEST)/ss_from_ff.lib
+	@sed 's/-max \[expr {330 + $$clk_arrival}\] \[get_ports m_fft_tready\]/-max [expr {800 + $$clk_arrival}] [get_ports m_fft_tready]/' \
+	    $(VIEWS)/$(TOP)_func_ss.sdc > $(VIEWS_SELFTEST)/budget_late.sdc
+	@grep -q '800 + $$clk_arrival' $(VIEWS_SELFTEST)/budget_late.sdc || \
+	    { echo "views-check-selftest: FAIL, the m_fft_tready budget was not found in the func SS constraints"; exit 1; }
 	$(call run_views_check,$(VIEWS_SELFTEST)/pin_removed.log,$(VIEWS_SELFTEST_ONE) \
 	    VIEWS_CHECK_LEF=$(VIEWS_SELFTEST_DIR)/pin_removed.lef)
 	$(call run_views_check,$(VIEWS_SELFTEST)/stream_foreign.log,$(VIEWS_SELFTEST_ONE) \
@@ -284,13 +288,16 @@ views-check-selftest:
 	    VIEWS_CHECK_SDC_FUNC_SS=$(VIEWS_SELFTEST_DIR)/delay_removed.sdc)
 	$(call run_views_check,$(VIEWS_SELFTEST)/ss_from_ff.log,$(VIEWS_SELFTEST_ONE) \
 	    VIEWS_CHECK_LIB_FUNC_SS=$(VIEWS_SELFTEST_DIR)/ss_from_ff.lib)
+	$(call run_views_check,$(VIEWS_SELFTEST)/budget_late.log,$(VIEWS_SELFTEST_ONE) \
+	    VIEWS_CHECK_SDC_FUNC_SS=$(VIEWS_SELFTEST_DIR)/budget_late.sdc)
 	@passed=0; failed=0; \
 	for case in 'pin_removed FAIL  lef_pins: .*missing 1 \($(subst [,\[,$(subst ],\],$(VIEWS_SELFTEST_PIN)))\)' \
 	            'stream_foreign FAIL  gds: ' \
 	            'cell_unknown FAIL  netlist_func_ss: ' \
 	            'spef_cut FAIL  spef_func_ss: ' \
 	            'delay_removed FAIL  sdc_func_ss: ' \
-	            'ss_from_ff FAIL  timing_func_ss: '; do \
+	            'ss_from_ff FAIL  timing_func_ss: ' \
+	            'budget_late FAIL  ports_func_ss: .*worst setup -'; do \
 	    name=$${case%% *}; pattern=$${case#* }; \
 	    if [ "$$(cat $(VIEWS_SELFTEST)/$$name.log.status)" != 0 ] && grep -q -E "^$$pattern" $(VIEWS_SELFTEST)/$$name.log; then \
 	        echo "ok    $$name: $$(grep -E "^$$pattern" $(VIEWS_SELFTEST)/$$name.log | head -n 1 | cut -c 1-160)"; \

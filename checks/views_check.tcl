@@ -232,6 +232,8 @@ if {$part eq "block"} {
         if {[string trim $line] ne ""} { puts $table [list gap [string trim $line]] }
     }
     foreach port [concat [all_inputs] [all_outputs]] { puts $table [list port [get_full_name $port]] }
+    step timing
+    write_port_slacks $table
     close $table
     step done
     exit 0
@@ -597,7 +599,7 @@ foreach scenario $scenarios {
         continue
     }
     lassign [run_session block $scenario $work_dir/block_$scenario.txt $work_dir/block_$scenario.log] status messages
-    lassign [read_table $work_dir/block_$scenario.txt] unused block_other
+    lassign [read_table $work_dir/block_$scenario.txt] handoff_slacks block_other
     set failure [expr {$status ? "session failed, see $work_dir/block_$scenario.log, " : ""}]
     set netlist_warnings [step_messages $messages netlist]
     verdict netlist_$scenario [expr {!$status && ![llength $netlist_warnings]}] \
@@ -624,6 +626,29 @@ foreach scenario $scenarios {
         "${failure}[file tail [scenario_file sdc $scenario]] read with [warned $sdc_warnings],\
  constraint gaps [listed $gaps], $seen of [llength $port_names] ports in the linked block,\
  unparsed lines [listed $unparsed]"
+
+    # The worst port slack that a parent sees with the hand-off files alone,
+    # drivers included. A negative one fails.
+    set port_worst {max {} min {}}
+    dict for {name sides} $handoff_slacks {
+        dict for {side value} $sides {
+            if {$value eq "-"} continue
+            set held [dict get $port_worst $side]
+            if {![llength $held] || $value < [lindex $held 0]} { dict set port_worst $side [list $value $name] }
+        }
+    }
+    set ports_ok [expr {!$status && [llength [dict get $port_worst max]] && [llength [dict get $port_worst min]]}]
+    set ports_text {}
+    foreach side {max min} label {setup hold} {
+        lassign [dict get $port_worst $side] value name
+        if {$value eq ""} {
+            lappend ports_text "no $label slack"
+            continue
+        }
+        if {$value < 0} { set ports_ok 0 }
+        lappend ports_text "worst $label [format %+.2f $value] ps at $name"
+    }
+    verdict ports_$scenario $ports_ok "${failure}port slacks under the hand-off files, [join $ports_text {, }]"
 
     lassign [run_session bare $scenario $work_dir/bare_$scenario.txt $work_dir/bare_$scenario.log] bare_status messages
     lassign [read_table $work_dir/bare_$scenario.txt] block_slacks bare_other
