@@ -391,8 +391,11 @@ FLOORPLAN_DEF ?= $(BUILD)/scan_stitch/$(TOP).def
 # Every stage writes its DEF beside its database.
 $(BUILD)/%/$(TOP).def: $(BUILD)/%/$(TOP).odb ;
 
+# FLOORPLAN_FLAGS=--routed judges a routed DEF, without its fill.
+FLOORPLAN_FLAGS ?=
+
 check-floorplan: $(FLOORPLAN_DEF)
-	$(PYTHON) checks/floorplan_check.py --def $(FLOORPLAN_DEF) --settings flow/settings --outline flow/outline.cfg \
+	$(PYTHON) checks/floorplan_check.py --def $(FLOORPLAN_DEF) --settings flow/settings --outline flow/outline.cfg $(FLOORPLAN_FLAGS) \
 	    $(foreach lef,$(KIT_LEFS),--lef $(lef))
 
 check-floorplan-selftest:
@@ -432,7 +435,7 @@ signoff-1.1:
 	@status=0; \
 	$(ECO_MAKE) own-checks CHAIN_REPORT=$(ECO_BUILD)/eco_edit/scan_chains.rpt \
 	    FOUR_STATE_RTL="$$($(ECO_MAKE) -s eco-rtl-list)" || status=1; \
-	$(ECO_MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_BUILD)/final/$(TOP).def views-check || status=1; \
+	$(ECO_MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_BUILD)/final/$(TOP).def FLOORPLAN_FLAGS=--routed views-check || status=1; \
 	signoff run signoff/koheru_ptu_1v1.toml -D eco=$(ECO_BUILD) -D base=$(BUILD) -j $(SIGNOFF_JOBS) \
 	    $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status

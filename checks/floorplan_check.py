@@ -165,13 +165,21 @@ def check_aspect(design, settings, report):
         raise CheckFailed("aspect: core aspect %.4f is not within 1%% of %.2f" % (aspect, target))
 
 
-def check_utilization(design, settings, sizes, report):
+# A routed layout is judged without its fill and decap, against the target
+# plus the margin that the utilization check allows after routing.
+ROUTED_LEFT_OUT = ("FILLER", "DECAP")
+ROUTED_MARGIN = 0.01
+
+
+def check_utilization(design, settings, sizes, report, routed=False):
     left, bottom, right, top = core_box(design)
     core_area = (right - left) * (top - bottom)
     cells = macros = 0.0
     missing = set()
     for component in design["components"].values():
         master = component["master"]
+        if routed and master.startswith(ROUTED_LEFT_OUT):
+            continue
         if master not in sizes:
             missing.add(master)
             continue
@@ -184,10 +192,12 @@ def check_utilization(design, settings, sizes, report):
         raise CheckFailed("utilization: no LEF size for %s" % ", ".join(sorted(missing)))
     share = (cells + macros) / core_area
     target = float(settings["utilization_target"])
-    report.append("utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2; target %.0f%%)"
-                  % (100 * share, cells, macros, core_area, 100 * target))
-    if share > target:
-        raise CheckFailed("utilization: %.1f%% exceeds the target of %.0f%%" % (100 * share, 100 * target))
+    limit = target + (ROUTED_MARGIN if routed else 0.0)
+    report.append("utilization %.1f%% (cells and taps %.0f um2, macros %.0f um2, core %.0f um2; %slimit %.0f%%)"
+                  % (100 * share, cells, macros, core_area, "routed, fill left out, " if routed else "",
+                     100 * limit))
+    if share > limit:
+        raise CheckFailed("utilization: %.1f%% exceeds the limit of %.0f%%" % (100 * share, 100 * limit))
 
 
 def macro_list(design):
@@ -356,7 +366,7 @@ def check_layers(settings, report):
 # Runs
 # ----------------------------------------------------------------------------
 
-def run(def_path, settings_dir, outline_path, lefs):
+def run(def_path, settings_dir, outline_path, lefs, routed=False):
     report = []
     if not os.path.isfile(def_path):
         raise CheckFailed("missing DEF %s" % def_path)
@@ -375,7 +385,7 @@ def run(def_path, settings_dir, outline_path, lefs):
     check_orientations(design, report)
     check_pins(design, report)
     check_chains(design, settings, report)
-    check_utilization(design, settings, sizes, report)
+    check_utilization(design, settings, sizes, report, routed)
     return report
 
 
@@ -389,7 +399,8 @@ def selftest(folder, lefs):
     passed = failed = 0
     for name, def_name, settings_name, expected in cases:
         try:
-            run(os.path.join(folder, def_name), os.path.join(folder, settings_name), None, lefs)
+            run(os.path.join(folder, def_name), os.path.join(folder, settings_name), None, lefs,
+                name.endswith("_routed"))
             outcome = "pass"
         except CheckFailed as error:
             outcome = str(error).split(":")[0]
@@ -413,6 +424,7 @@ def main():
     parser.add_argument("--outline")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--selftest")
+    parser.add_argument("--routed", action="store_true", help="a routed DEF, judged without fill")
     arguments = parser.parse_args()
     if not arguments.lef:
         print("floorplan_check: no LEF given")
@@ -423,7 +435,7 @@ def main():
         print("floorplan_check: --def and --settings are needed")
         return 1
     try:
-        report = run(arguments.def_path, arguments.settings, arguments.outline, arguments.lef)
+        report = run(arguments.def_path, arguments.settings, arguments.outline, arguments.lef, arguments.routed)
     except (CheckFailed, OSError, KeyError, ValueError) as error:
         print("floorplan_check: FAIL %s" % error)
         return 1

@@ -134,6 +134,8 @@ CASES = [
     ("chain_fork",        "chain_fork.def",        "settings",        "chains",      {"chain_fork": 3}),
     ("core_aspect",       "core_aspect.def",       "settings",        "aspect",      {"core": (330.0, 200.0)}),
     ("overfull",          "overfull.def",          "settings",        "utilization", {"core": (240.0, 160.0)}),
+    ("overfull_routed",   "overfull.def",          "settings",        "utilization", {"core": (240.0, 160.0)}),
+    ("good_routed",       "good.def",              "settings",        "pass",        {}),
     ("top_layer_m8",      "good.def",              "settings_m8",     "layers",      {}),
 ]
 
