@@ -11,11 +11,12 @@ before design work. A second set came later from a reading of the plan against
 the requirements, with nothing run. A third set came from a reading of the RTL
 against the reference model and the specification's known limits after RTL
 freeze, and each of its cases was confirmed in a directed simulation of the RTL.
-Each case is listed with its severity, the fix now in the *Koheru-PTU block
-specification*, whose section numbers are given in brackets, and the run that
-covers it. Testbench runs are named by their plusarg (``+test=NAME``), and flow
-runs by their record in ``runs/``. Section 4 gives the outcome of each cover as
-it stands.
+A fourth set belongs to revision 1.1 and concerns the timing of configuration
+writes. Each case is listed with its severity, the fix now in the *Koheru-PTU
+block specification*, whose section numbers are given in brackets, and the run
+that covers it. Testbench runs are named by their plusarg (``+test=NAME``), and
+flow runs by their record in ``runs/``. Section 5 gives the outcome of each
+cover as it stands.
 
 1 First set
 ===========
@@ -107,7 +108,41 @@ T4    The specification dropped an update of the earlier packet   minor     The 
                                                                             output waits.
 ====  ==========================================================  ========  ==========================================================  ===============================
 
-4 Outcomes
+4 Revision 1.1
+==============
+
+The cases of revision 1.1 are given below. The block of release 1.0 read the
+IQ coefficients and the time-domain packet parameters from the registers while
+it ran, and revision 1.1 copies them at the capture edge C_K = E_K + 1 of each
+packet (5.4, 8.3).
+
+====  ==========================================================  ========  ==========================================================  ===============================
+Case  Failing case                                                Severity  Fix                                                         Cover
+====  ==========================================================  ========  ==========================================================  ===============================
+E1    SYMBOL_LENGTH and UPDATE_DELAY were read from the           serious   All eight time-domain packet parameters are copied at C_K,  ``param_writes``
+      registers when output 0 was formed, so a write between                and every read at output 0 takes the copy (5.4, 7.3,
+      pair K and output 0 reached the packet. UPDATE_DELAY                  8.3).
+      written from 3 to 5 there put update 1 of the 1.0 RTL at
+      output (1 + 5) x 4,352 = 26,112, against
+      (1 + 3) x 4,352 = 17,408 under the capture rule.
+E2    Loading the loop registers at the capture would change      moderate  The loop still loads its packet registers when output 0 is  ``back_to_back``
+      the earlier packet's last outputs, which are formed after             formed, from the copies (7.3).
+      the capture, and would clamp an update of that packet
+      still in flight with the new packet's NCO_LIMIT.
+E3    A capture at E_K itself would correct pair K - 1 with the   moderate  The capture is at C_K = E_K + 1, from the registered mark,  ``capture_edge``
+      new set, and its enable would come combinationally from               and a write accepted at or before E_K is in the copy (5.4,
+      the port inputs.                                                      8.3).
+E4    Copies cleared by the clk reset would turn programmed IQ    moderate  The copies follow the registers while the clk reset is      ``reset_copies``
+      correction off until the next packet. A chain-0 sample                asserted (2.3, 8.3).
+      (500, 1000) would leave with Q' = 1000 instead of 1017.
+E5    IQ0 and IQ1 are written separately, so a capture between    moderate  An IQ1 write commits both chains, and the specification     ``iq_commit``
+      the two writes would take a set with one chain old and                states the write order, IQ0 first (8.3).
+      the other new.
+E6    The ECO's sweep of dead gates removes cells of the 1.0      minor     Every removed cell is listed in the ECO's frozen table      frozen check of koheru_ptu_1v1
+      layout, against the rule that no start cell is removed.               with a reason, and a goal bounds their number.
+====  ==========================================================  ========  ==========================================================  ===============================
+
+5 Outcomes
 ==========
 
 The outcomes rest on the runs below. The testbench and the four-state check ran
@@ -115,7 +150,10 @@ on the RTL of commit 95ef3f0 with TONE_LANES = 1, and the trial placements are
 those of their record. The third set rests on the testbench run bench-corners,
 which ran every entry of the testbench on the RTL of commit 89045c6 in Verilator
 and in the four-state simulator. The layout cases rest on the records route-freeze and
-so-freeze in ``runs/``.
+so-freeze in ``runs/``. The revision 1.1 set rests on the partial sign-off run fn-1v1 (lock,
+design, bench, coverage and mutants of the configuration koheru_ptu_1v1 on the
+patched RTL) and on runs of the same testbench on the 1.0 RTL, whose failures
+are quoted below.
 
 ==========================  ==========================================  ==============================================
 Run                         Command or record                           Result
@@ -171,4 +209,21 @@ T3    passing   corner_fit and the model tests pass (bench-corners). Before the 
                 at line 6,166 of the case's FFT outputs, with symbol 1 discarded.
 T4    passing   corner_pulse and the model tests pass (bench-corners). A copy of the case with
                 the update withheld failed it on four FFT beats.
+E1    passing   param_writes passes on the revision 1.1 RTL (fn-1v1). On the 1.0 RTL all four of
+                its packets differed, the first at line 6,161 of the FFT outputs.
+E2    passing   back_to_back passes on the revision 1.1 RTL (fn-1v1). The hazard itself cannot
+                fail on the 1.0 RTL, whose loop loads at output 0, so the run failed there only
+                through its mid-packet IQ writes. It catches the hazard only if the fit takes
+                about 20 edges, which the ports do not show.
+E3    passing   capture_edge passes on the revision 1.1 RTL (fn-1v1). On the 1.0 RTL the writes
+                after the boundary failed (packets 1, 5 and 7), while those at E_K and E_K - 1
+                passed, since they happen to reach pair K. Boundary edges are run on IQ1 and
+                SFO_RATIO alone.
+E4    passing   reset_copies passes on the revision 1.1 RTL (fn-1v1). The 1.0 RTL keeps the
+                programmed correction through a clk reset by design, so the run failed there only
+                through its live IQ writes.
+E5    passing   iq_commit passes on the revision 1.1 RTL (fn-1v1). On the 1.0 RTL packets 0 to 4
+                differed, the first at line 176 of the FFT outputs.
+E6    passing   The frozen check of koheru_ptu_1v1 passed on the ECO layout with 0 cells removed
+                (eco-2, ``runs/eco_trials.rst``).
 ====  ========  ====================================================================================

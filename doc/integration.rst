@@ -286,9 +286,12 @@ Reset        Clock  Outcome when asserted alone
 ===========  =====  =====================================================================
 ``rst_n``    clk    stream ports stop accepting and offering, datapaths, tone buffer,
                     estimator, loop and status bits are cleared, SRAM contents and the
-                    configuration registers are kept, and AXI4-Lite continues
-``aresetn``  aclk   AXI4-Lite ports stop accepting, every configuration register returns
-                    to its reset value, and clk traffic continues with those values
+                    configuration registers are kept, the packet configuration copies
+                    follow the registers, and AXI4-Lite continues
+``aresetn``  aclk   AXI4-Lite ports stop accepting, every configuration register and the
+                    committed IQ set return to their reset values, the running packet
+                    keeps its copied configuration, and the next packet's capture takes
+                    the reset values
 ===========  =====  =====================================================================
 
 The reset registers run on an ungated clock, and a reset takes effect only

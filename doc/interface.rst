@@ -111,7 +111,8 @@ s_axil_rready   in    1
 The registers are listed below. Addresses are byte addresses decoded on all 12
 bits, so an address that is not a multiple of 4 is unmapped. Bits not listed read
 0 and ignore writes. RW registers return to their reset values on an aclk reset.
-Packet parameters take effect at the next packet (specification, section 8.3).
+Configuration registers take effect at a packet boundary, given below the table
+(specification, section 8.3).
 
 =======  ==============  ====  =======  ============  ==============================================
 Offset   Name            Type  Bits     Reset         Content
@@ -155,6 +156,49 @@ A write that leaves UPDATE_DELAY at 0 is stored as 1, so the register reads back
 With the reset gains of 0 the loop holds the preset, so the loop is off until
 software writes its gains.
 
+The time-domain path reads its configuration only from copies, taken at the
+capture edge C_K = E_K + 1 of each packet. E_K is the clk edge that accepts the
+chain-0 beat of the packet's pair K (specification, section 5.4). A write
+accepted at an aclk edge at or before E_K is in the packet's copy, and a write
+accepted at E_K + 1 or later is in the copy of the next packet. The point from
+which a write is used is given below for each configuration register.
+
+===============================  ======================================  ===============================================
+Registers                        Read by                                 Write used from
+===============================  ======================================  ===============================================
+IQ0                              IQ corrector, after commit by IQ1       the first capture after the next IQ1 write
+IQ1                              IQ corrector                            the first capture after the write, both chains
+SYMBOL_LENGTH, UPDATE_DELAY,     loop, loaded when output 0 is formed    the first capture after the write
+CFO_GAIN, SFO_GAIN
+NCO_LIMIT                        preset and loop                         the first capture after the write
+SFO_RATIO                        preset                                  the first capture after the write
+PILOT_MEAN, LSQ_SLOPE_GAIN,      estimator, latched at the start mark    the next start mark
+LSQ_PHASE_GAIN
+===============================  ======================================  ===============================================
+
+An IQ0 write changes IQ0 alone, and a read of IQ0 accepted at a later aclk edge
+returns the written value, also before the IQ1 write that commits it. An IQ1
+write changes IQ1 and, at the same aclk edge, commits both chains. Chain 0 takes
+IQ0 as it stands at that edge and chain 1 the new IQ1 value, so IQ0 must be
+written first, at an earlier edge. Every write accepted at IQ1 commits, whatever
+its byte strobes. An IQ0 write with no IQ1 write after it never reaches the
+corrector. Pair K of a packet and every later pair are corrected with that
+packet's copy, both chains alike, so no output of a packet mixes two sets.
+
+Every configuration register reads back the value written (UPDATE_DELAY as
+stored), never the committed set or a copy. The packet's preset and loop take
+SYMBOL_LENGTH, UPDATE_DELAY, CFO_GAIN, SFO_GAIN, NCO_LIMIT and SFO_RATIO from
+the copy, so a write between pair K and output 0 is first used by the next
+packet. An update of an earlier packet that is still being computed at C_K keeps
+that packet's gains and NCO_LIMIT.
+
+A clk reset alone keeps every configuration register, and the copies follow the
+registers while it is asserted, so the programmed correction and parameters stay
+in force after it. An aclk reset alone returns the configuration registers and
+the committed IQ set to their reset values but leaves the copies, so the running
+packet keeps its configuration and the next capture takes the reset values
+unless they are written again first.
+
 3 Where requests meet
 =====================
 
@@ -169,15 +213,38 @@ Register-file read and write of one entry in one cycle      the read returns the
 SRAM read and write of one macro in one cycle               the read goes first, and the write waits in that macro's queue
 Status set at the clk edge of the clear                     the set wins, and the bit is 1
 Status set one clk edge after the clear                     the bit is 1 (the clear acts at one clk edge)
-Configuration write during a packet                         packet parameters take effect at the next packet start, IQ
-                                                            coefficients within four clk cycles on a pair not defined
-NCO_LIMIT or SFO_RATIO write between pair K and output 0    the packet's preset is not defined (specification, section
-                                                            12.6)
-sb_pkt_start twice before the marked pair                   the later pulse's sb_cfo and sb_nsym are used
+Configuration write during a packet                         in the next packet's copy, or latched at the next start mark
+                                                            for PILOT_MEAN, LSQ_SLOPE_GAIN and LSQ_PHASE_GAIN
+Configuration write accepted at E_K or one clk edge before  in the packet's copy
+Configuration write accepted at E_K + 1 or later            in the next packet's copy
+SYMBOL_LENGTH, UPDATE_DELAY, NCO_LIMIT or SFO_RATIO write   first used by the next packet, and the packet's preset and
+between pair K and output 0                                 loop both keep the values copied at C_K
+IQ0 write with no IQ1 write after it                        IQ0 reads back the new value, and the corrector keeps the
+                                                            committed set
+Capture between an IQ0 write and the IQ1 write after it     the packet uses the earlier committed set on both chains,
+                                                            and the new set is used from the first capture after the
+                                                            IQ1 write
+Earlier packet's update in flight at the next packet's C_K  computed with the earlier packet's gains and NCO_LIMIT
+Next packet's C_K before a packet's output 0 is formed      that packet's loop loads the later copy (specification,
+                                                            section 7.3)
+sb_pkt_start twice before the marked pair                   the later pulse's sb_cfo and sb_nsym are used, and the packet
+                                                            has one capture edge
 sb_pkt_start while a late-estimate hold is in force         the hold ends, and the new packet starts
 Tone beat out of order after a tracked symbol's 64th pilot  the symbol is drained with its estimate, and its update is
                                                             applied before the loop freezes
 Tone beat out of order while its symbol drains              missing tones leave as zeros, and tlast closes the symbol
 Earlier packet's update due after ``sb_pkt_start``          applied if it has arrived when its output is formed, and
                                                             otherwise not awaited and never applied
+clk reset alone with programmed configuration               the copies follow the registers during the reset, so the IQ
+                                                            correction and packet parameters stay as programmed
+aclk reset alone in mid-packet                              the registers and committed IQ set return to their reset
+                                                            values, the running packet keeps its copy, and the next
+                                                            packet takes the reset values unless they are written first
+Stream beat offered in the first clk cycle after a clk      waits, and is accepted in a later cycle (specification,
+reset                                                       section 2.3)
+AXI4-Lite access in the first clk cycle after a clk reset   accepted as in any other cycle, since AXI4-Lite continues
+                                                            through a clk reset, and a write is used from the next
+                                                            capture
+AXI4-Lite access offered in the first aclk cycle after an   waits, since the readys are 0 in that cycle, and is accepted
+aclk reset                                                  in a later cycle and completes with OKAY
 ==========================================================  ==============================================================

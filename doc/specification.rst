@@ -27,6 +27,10 @@ Every result on the ports is defined bit for bit by this document. The reference
 model (*Koheru-PTU reference model*) implements sections 4 to 7 and is the golden
 reference of the testbench.
 
+This is revision 1.1. It defines when a configuration write takes effect
+(sections 5.4, 7.3 and 8.3), which release 1.0 left open, and is built as an
+ECO on the layout of release 1.0 (section 10.1).
+
 2 Clocks, modes and resets
 ==========================
 
@@ -81,6 +85,11 @@ A reset of clk alone has the following outcome.
 * The tone side waits for a beat with index 0 (section 6.4). Tones pass
   uncorrected until the next start mark.
 * The configuration registers keep their values, and AXI4-Lite accesses continue.
+* The copies of the packet configuration (section 8.3) take the committed IQ
+  set and the registers at every clk edge at which ``rst`` is 1, the last being
+  the edge that samples ``rst_n`` high. The programmed IQ correction and packet
+  parameters therefore stay in force after the reset. A write accepted at that
+  edge or later is used from the next packet's capture edge.
 
 A reset of aclk alone has the following outcome.
 
@@ -88,10 +97,12 @@ A reset of aclk alone has the following outcome.
   and ``s_axil_rvalid`` are 0 from the first aclk edge that samples ``aresetn``
   low until the end of the first aclk cycle after the edge that samples it high.
   An access offered in that cycle is accepted in a later cycle.
-* Every configuration register returns to its reset value (IQ correction off,
-  loop parameters at their defaults, section 8).
-* clk traffic continues with those values. IQ coefficients take effect as in
-  section 8.3, and packet parameters at the next packet start.
+* Every configuration register and the committed IQ set return to their reset
+  values (IQ correction off, loop parameters at their defaults, section 8).
+* The copies of the packet configuration are kept, so the running packet keeps
+  its IQ correction and packet parameters. The next packet's capture edge takes
+  the reset values unless they are written again first (section 8.3). The
+  tone-side parameters take effect at the next start mark.
 * The status bits are held in clk and are not cleared by aclk's reset.
 
 3 Interfaces
@@ -213,6 +224,8 @@ The corrected sample is
     I' = I,  Q' = sat_12(rnd(G_c · Q + P_c · I, 14))
 
 With the reset values G = 16384 and P = 0 the corrector passes samples unchanged.
+G_c and P_c are taken from the copy of the committed IQ set that is in force for
+the pair (section 8.3), never from the registers.
 
 5.3 Farrow resampler
 --------------------
@@ -250,13 +263,20 @@ packet including its reference symbol, or 0 when not known). The first chain-0
 beat accepted in the cycle of the pulse or later marks pair K, the packet's
 first input pair. A later pulse before that beat replaces the earlier one.
 
+The clk rising edge that accepts the chain-0 beat of pair K is called E_K. The
+block registers that beat at E_K and forms the packet mark from registers in the
+next cycle. The next clk rising edge is the capture edge C_K = E_K + 1, at which
+the packet's configuration is copied (section 8.3). A packet has exactly one
+capture edge, because a pulse that is replaced marks no pair.
+
 The outputs of the running timeline continue while n_k < K. The first output
 with n_k >= K is replaced by output 0 of the packet, at p_0 = K exactly
 (mu = 0, so y_0 = x[K]). From there, k counts the packet's outputs.
 
-At the packet start the loop is preset (section 7.2), the packet parameters are
-latched (section 8.3), the NCO phase is set to 0, pending updates of the earlier
-packet are discarded and any late-estimate hold ends.
+At the packet start the loop is preset from the copies (section 7.3), the NCO
+phase is set to 0, pending updates of the earlier packet are discarded and any
+late-estimate hold ends. The loop loads the packet parameters from the copies
+when output 0 is formed.
 
 5.5 NCO derotator
 -----------------
@@ -459,8 +479,21 @@ clk reset (w, step) = (0, STEP_NOMINAL). The preset follows from one crystal at
 each end: SFO_RATIO is 1.5 · 2^46 / (2^32 · f_c / f_s) with f_s = 320 MHz, that is
 round(2^16 · 120 MHz / f_c).
 
+NCO_LIMIT and SFO_RATIO in the preset are the packet's copies (section 8.3). The
+preset is computed after C_K, from the second clk edge after E_K, or later while
+an update of the earlier packet is being computed.
+
+When output 0 of the packet is formed, the loop loads SYMBOL_LENGTH,
+UPDATE_DELAY, CFO_KP, CFO_KI, SFO_KP, SFO_KI and NCO_LIMIT from the copies.
+Every update of the packet is computed and clamped with these loaded values. An update
+of the earlier packet that is still being computed at C_K therefore keeps the
+earlier packet's gains and NCO_LIMIT. A packet whose preset or output 0 comes
+after the next packet's capture edge reads the later copy from that edge on.
+This can happen only when the next pair K follows within a few pairs.
+
 The update of symbol n is in force from output (n + D) · L of the packet, where
-D = UPDATE_DELAY and L = SYMBOL_LENGTH. Updates are applied in order.
+D = UPDATE_DELAY and L = SYMBOL_LENGTH as loaded at output 0. Updates are
+applied in order.
 
 If at output (n + D) · L the update of symbol n has not arrived, output (n + D) · L
 and those after it wait (``m_fft_tvalid`` 0), ``STATUS.LATE_ESTIMATE`` is set, and
@@ -507,13 +540,60 @@ section 2).
 8.3 When a value takes effect
 -----------------------------
 
-The IQ coefficients take effect on a sample pair between one and four clk cycles
-after the write is accepted. The pair is not defined, so software changes them
-between packets. Every other parameter is a packet parameter: the time-domain
-path latches SYMBOL_LENGTH, UPDATE_DELAY, CFO_KP, CFO_KI, SFO_KP, SFO_KI,
-NCO_LIMIT and SFO_RATIO at the packet start, and the tone side latches
-PILOT_MEAN, LSQ_SLOPE_GAIN and LSQ_PHASE_GAIN at the start mark. A write during a
-packet therefore takes effect at the next one.
+The time-domain path reads its configuration only from copies. At the capture
+edge C_K of each packet (section 5.4) the block copies the committed IQ set and
+eight packet parameters into clk registers. The copied values and their readers
+are listed below.
+
+=================  ==================================  ==============================================
+Register           Value copied                        Read from the copy by
+=================  ==================================  ==============================================
+IQ0, IQ1           committed set G_0, P_0, G_1, P_1    IQ corrector, every pair (section 5.2)
+SYMBOL_LENGTH      L                                   loop, when output 0 is formed
+UPDATE_DELAY       D as stored (section 12.5)          loop, when output 0 is formed
+CFO_GAIN           CFO_KP, CFO_KI                      loop, when output 0 is formed
+SFO_GAIN           SFO_KP, SFO_KI                      loop, when output 0 is formed
+NCO_LIMIT          NCO_LIMIT                           preset, and loop when output 0 is formed
+SFO_RATIO          SFO_RATIO                           preset (section 7.3)
+=================  ==================================  ==============================================
+
+A write accepted at aclk edge W is in the copy taken at C_K when W is E_K or
+earlier, and in the copy of the next packet when W is E_K + 1 or later. aclk
+rises at every other clk edge, so when it does not rise at E_K the last write in
+the copy is one accepted at E_K - 1.
+
+An IQ0 write changes the IQ0 register alone. An IQ1 write changes the IQ1
+register and, at the same aclk edge, commits both chains. Chain 0 of the
+committed set takes the IQ0 register as it stands at that edge, and chain 1
+takes the new IQ1 value. Software therefore writes IQ0 first and IQ1 after it.
+Only one write is accepted at an aclk edge (section 8.1), so the two writes
+always fall on different edges. An IQ0 write with no IQ1 write after it never reaches the
+corrector. Byte strobes select the bytes written in IQ0 and IQ1 as in any other
+register, and every write accepted at IQ1 commits, whatever its strobes.
+
+Reads return the registers, that is the values written (UPDATE_DELAY as stored).
+A read of IQ0 accepted after an IQ0 write returns the new value, also before
+the IQ1 write that commits it. No read returns the committed set or a copy.
+
+Pair K and every later pair are corrected with the packet's copy, both chains
+alike, and pair K - 1 and every earlier pair with the copy before it. Output 0
+of the packet depends on pair K alone (mu = 0), and every later output has
+n_k >= K + 1, so no output of a packet mixes two sets. The last outputs of the
+running timeline can read pairs K and K + 1, which are corrected with the new
+set.
+
+The loop loads its packet parameters from the copies when output 0 is formed
+(section 7.3). The copies change only at capture edges and during a clk reset,
+so a write accepted after E_K reaches neither the packet's preset nor its loop,
+unless the next packet's capture edge comes first.
+
+While the clk reset is asserted, the copies take the committed IQ set and the
+registers at every clk edge (section 2.3). An aclk reset returns the registers
+and the committed IQ set to their reset values and leaves the copies, so the
+next capture edge takes the reset values unless they are written again first.
+
+The tone side latches PILOT_MEAN, LSQ_SLOPE_GAIN and LSQ_PHASE_GAIN at the start
+mark. A write of these during a packet therefore takes effect at the next one.
 
 8.4 Status
 ----------
@@ -621,6 +701,9 @@ Die                       348.732 x 232.470 um    344.682 x 229.770 um    margin
 The block routed on the frozen outline fills 53.7% of the core with cells, taps
 and SRAMs (run route-freeze). Coordinates in this section are given from the
 south-west corner of the core.
+
+Revision 1.1 is built as an ECO on the layout of release 1.0, so it keeps the
+outline, the macro row and the pins of this section.
 
 10.2 Regions
 ------------
@@ -849,10 +932,13 @@ to 0 of d_c (section 7.2) and the reference enters d_c by subtraction modulo
 12.4 IQ coefficient change
 --------------------------
 
-A write of IQ0 or IQ1 takes effect on a sample pair that is not defined
-(section 8.3). The Farrow outputs whose four taps straddle that pair mix old and
-new corrections, and the two chains change at different pairs because they are
-written separately.
+This limit is resolved in revision 1.1. In release 1.0 a write of IQ0 or IQ1
+took effect on a sample pair that was not defined, and the two chains changed at
+different pairs because they are written separately. An IQ1 write now commits
+both chains, and the corrector uses the copy taken at the capture edge, so both
+chains change together at pair K of the next packet (section 8.3). No output of
+a packet mixes two sets. The last outputs of the running timeline, whose taps
+reach pairs K and K + 1, still mix the earlier set with the new one.
 
 12.5 UPDATE_DELAY of 0
 ----------------------
@@ -865,13 +951,10 @@ table calls illegal no longer stops the FFT-bound stream.
 12.6 Preset window
 ------------------
 
-The preset of section 7.3 reads SFO_RATIO when its computation starts. That is
-the second clk edge after the one that accepts the chain-0 beat of pair K, or
-later while an update of the earlier packet is being computed. The preset reads
-NCO_LIMIT four clk edges after that, to clamp w_pre, and the loop latches
-NCO_LIMIT again, with the other packet parameters, when output 0 of the packet
-is formed. A write of SFO_RATIO accepted between the start of the preset and the
-forming of output 0 is not used for the packet. A write of NCO_LIMIT accepted
-in the same window can leave w_pre clamped by the old limit while the integrators
-and w are clamped by the new one. Software therefore writes NCO_LIMIT and
-SFO_RATIO between packets.
+This limit is resolved in revision 1.1. In release 1.0 the preset read
+SFO_RATIO and NCO_LIMIT from the registers while it was computed, and the loop
+read NCO_LIMIT again when output 0 was formed. A write between pair K and output
+0 could therefore clamp w_pre with the old limit and the integrators and w with
+the new one. The preset and the loop now read the copies taken at C_K, so a
+write accepted at E_K or earlier is used by both, and a later one is first used
+by the next packet (sections 7.3 and 8.3).
