@@ -111,6 +111,12 @@ def register_base(name):
     return name.split("$", 1)[0]
 
 
+def net_name(*parts):
+    # Brackets and dots inside a net name read as bus bits and hierarchy in
+    # SPEF and Verilog, so new nets take plain names.
+    return re.sub(r"[^A-Za-z0-9_]", "_", "_".join(parts))
+
+
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
@@ -140,7 +146,7 @@ def main():
         fail("the new netlist adds no register")
 
     def copy_net(base):
-        return f"eco_{base.replace('.', '_')}_qn"
+        return net_name("eco", base, "qn")
 
     # loads that move from an old register to its copy
     new_reach = Reach(new, outputs)
@@ -231,7 +237,7 @@ def main():
             reused += 1
             continue
         cone.add(inst)
-        net_map[net] = f"eco_{inst.replace('.', '_')}_{pin}"
+        net_map[net] = net_name("eco", inst, pin)
         for input_pin, input_net in connections.items():
             if input_pin not in outputs[master]:
                 pending.append(input_net)

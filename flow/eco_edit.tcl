@@ -446,7 +446,21 @@ foreach entry $new_flops {
     set scan_net [[$member findITerm SI] getNet]
     [$member findITerm SI] disconnect
     connect_pin $inst SI [$scan_net getName]
-    connect_pin $member SI [[[$inst findITerm QN] getNet] getName]
+    set link [[$inst findITerm QN] getNet]
+    if {[dict exists $start_status [$member getName]]} {
+        # A flop of the layout is held from repair, so its new scan input
+        # gets a buffer that repair may size.
+        set buffer [new_inst eco_scan_link_$stitched $eco_scan_link_buffer]
+        set link_net [odb::dbNet_create $block eco_scan_link_${stitched}_net]
+        [$buffer findITerm A] connect $link
+        [$buffer findITerm Y] connect $link_net
+        lassign [$member getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend new_insts $buffer
+        set link $link_net
+    }
+    connect_pin $member SI [$link getName]
     lset chains $chain [linsert [lindex $chains $chain] [lsearch -exact [lindex $chains $chain] $member] $inst]
     lset room $chain [expr {[lindex $room $chain] - 1}]
     incr stitched
@@ -471,10 +485,21 @@ puts "eco: $stitched new flops stitched into $scan_chain_count chains of at most
 # Repair
 # ----------------------------------------------------------------------------
 
-# Only new cells are sized or buffered; the layout's cells keep their size.
+# Only new cells are sized and only changed nets buffered. The layout's cells
+# keep their size, and its unchanged nets are held, so that repair works on
+# the paths of the change alone.
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} { $inst setDoNotTouch 1 }
 }
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+    set name [$net getName]
+    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [pin_list $net]} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+puts "eco: [llength $held_nets] unchanged nets held from repair"
 estimate_parasitics -placement
 report_corner_timing placed $summary
 repair_design
@@ -484,6 +509,7 @@ repair_timing -hold -hold_margin $eco_hold_margin {*}[tool_options eco_repair_ti
 foreach inst [$block getInsts] {
     if {[dict exists $start_status [$inst getName]]} { $inst setDoNotTouch 0 }
 }
+foreach net $held_nets { $net setDoNotTouch 0 }
 legalize_new $report_dir repair
 fix_start_cells 0
 

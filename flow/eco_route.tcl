@@ -2,6 +2,8 @@
 # eco_route.tcl -- detailed routing of the changed nets and routed timing
 # ----------------------------------------------------------------------------
 
+# The release 1.0 scripts stay as they are, so the routing and routed reports
+# below repeat those of route_detail.tcl instead of moving into a shared file.
 source [file join [file dirname [info script]] late_common.tcl]
 source $flow_dir/settings/place.tcl
 source $flow_dir/settings/cts.tcl

@@ -21,12 +21,15 @@ set eco_max_cone_cells    1500
 # legalized around the locked cells of the layout.
 set eco_max_displacement  40
 set eco_setup_margin      10.0
-set eco_hold_margin       10.0
+# The new scan links and copy paths came out up to 14 ps worse at sign-off
+# than on the placement estimate that this repair reads (trial eco-1).
+set eco_hold_margin       25.0
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
-# New scan flops join the chain of the nearest flop, and chain lengths stay
-# within one flop of each other.
-set eco_chain_spread      1
+# Scan link from a new flop into a flop of the layout, which repair may size
+# but not buffer at the held flop's input (trial eco-2 missed hold by 2.5 ps
+# at FF on such a link)
+set eco_scan_link_buffer  BUFx2_ASAP7_75t_R
