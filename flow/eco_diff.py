@@ -111,6 +111,12 @@ def register_base(name):
     return name.split("$", 1)[0]
 
 
+def odb_name(name):
+    # The layout's database keeps the brackets of an escaped Verilog name
+    # escaped, and each name is braced so that Tcl keeps the backslashes.
+    return "{" + name.replace("[", "\\[").replace("]", "\\]") + "}"
+
+
 def net_name(*parts):
     # Brackets and dots inside a net name read as bus bits and hierarchy in
     # SPEF and Verilog, so new nets take plain names.
@@ -256,7 +262,7 @@ def main():
     for inst in sorted(cone):
         master, connections = new.insts[inst]
         pins = " ".join(f"{pin} {net_map[net]}" for pin, net in sorted(connections.items()))
-        gates.append(f"    {{{eco_name(inst)} {master} {{{pins}}}}}")
+        gates.append(f"    {{{odb_name(eco_name(inst))} {master} {{{pins}}}}}")
     lines.append("set eco_gates {\n" + "\n".join(gates) + "\n}")
 
     flops = []
@@ -272,13 +278,13 @@ def main():
         clock_net = connections["CLK"]
         source, _ = new.driver.get(clock_net, ("", ""))
         clock = clock_net if source == "port" else source
-        flops.append(f"    {{{name} {scan} {net_map[connections['D']]} {net_map[connections['QN']]} {clock}}}")
+        flops.append(f"    {{{odb_name(name)} {scan} {net_map[connections['D']]} {net_map[connections['QN']]} {clock}}}")
     lines.append("set eco_flops {\n" + "\n".join(flops) + "\n}")
 
     lines.append("set eco_clones {\n" + "\n".join(
         f"    {{{name} {master} {{{pin} {net} {out_pin} {out_net}}}}}" for name, master, pin, net, out_pin, out_net in clones)
         + "\n}")
-    lines.append("set eco_moves {\n" + "\n".join(f"    {{{inst} {pin} {net}}}" for inst, pin, net in moved) + "\n}")
+    lines.append("set eco_moves {\n" + "\n".join(f"    {{{odb_name(inst)} {pin} {net}}}" for inst, pin, net in moved) + "\n}")
 
     with open(args.output, "w") as stream:
         stream.write("\n".join(lines) + "\n")
