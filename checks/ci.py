@@ -13,12 +13,12 @@ SIGNOFF = "signoff run signoff/koheru_ptu.toml"
 SIGNOFF_1V1 = "signoff run signoff/koheru_ptu_1v1.toml"
 EARLY_DEF = "build/flow/scan_stitch/koheru_ptu.def"
 
-# name, command, time-out in seconds, verdict rule. The mutants of release
-# 1.0 ran in its sign-off, and its RTL and testbench no longer change, so CI
-# runs mutants on the revision 1.1 sources alone.
+# name, command, time-out in seconds, verdict rule. The coverage and mutants
+# of release 1.0 ran in its sign-off, and its RTL and testbench no longer
+# change, so CI runs them on the revision 1.1 sources alone.
 STEPS = [
     ("model", "python3 -m pytest -q tests", 600, "exit"),
-    ("function", f"{SIGNOFF} --only lock,design,bench,coverage --out build/signoff/ci-function -j 8",
+    ("function", f"{SIGNOFF} --only lock,design,bench --out build/signoff/ci-function -j 8",
      3600, "signoff"),
     ("source-1.1", "make eco-src", 300, "exit"),
     ("model-1.1", "cd build/eco/src && python3 -m pytest -q tests", 600, "exit"),
