@@ -239,6 +239,23 @@ if {$part eq "block"} {
     exit 0
 }
 
+# The block under its own constraints, whose port budgets count from the
+# mean arrival at one reference register, as the sign-off times them. The
+# hand-off files state that arrival as a number instead.
+if {$part eq "own"} {
+    set table [open $::env(VIEWS_CHECK_TABLE) w]
+    read_block $table
+    step sdc
+    set ::clock_tree_built 1
+    set mode [lindex [split $::env(VIEWS_CHECK_SCENARIO) _] 0]
+    read_sdc [expr {$mode eq "func" ? $::sdc_func : $::sdc_shift}]
+    step timing
+    write_port_slacks $table
+    close $table
+    step done
+    exit 0
+}
+
 if {$part eq "bare"} {
     set table [open $::env(VIEWS_CHECK_TABLE) w]
     read_block $table
@@ -297,7 +314,7 @@ if {$part eq "model"} {
 }
 
 if {$part ne ""} {
-    puts "FLOW-FATAL: VIEWS_CHECK_PART must be block, bare, model or empty, not '$part'"
+    puts "FLOW-FATAL: VIEWS_CHECK_PART must be block, own, bare, model or empty, not '$part'"
     exit 1
 }
 
@@ -649,6 +666,29 @@ foreach scenario $scenarios {
         lappend ports_text "worst $label [format %+.2f $value] ps at $name"
     }
     verdict ports_$scenario $ports_ok "${failure}port slacks under the hand-off files, [join $ports_text {, }]"
+
+    # Port slacks under the hand-off files against those under the block's own
+    # constraints, for the integration notes
+    lassign [run_session own $scenario $work_dir/own_$scenario.txt $work_dir/own_$scenario.log] own_status messages
+    lassign [read_table $work_dir/own_$scenario.txt] own_slacks own_other
+    set low {}
+    set high {}
+    set paired 0
+    dict for {name sides} $handoff_slacks {
+        dict for {side value} $sides {
+            if {$value eq "-" || ![dict exists $own_slacks $name $side]} continue
+            set own_value [dict get $own_slacks $name $side]
+            if {$own_value eq "-"} continue
+            set difference [expr {$value - $own_value}]
+            if {![llength $low] || $difference < [lindex $low 0]} { set low [list $difference $name/$side] }
+            if {![llength $high] || $difference > [lindex $high 0]} { set high [list $difference $name/$side] }
+            incr paired
+        }
+    }
+    set own_ok [expr {!$own_status && $paired > 0 && ![dict exists $own_other unparsed]}]
+    verdict compare_$scenario $own_ok [expr {$own_ok ? "$paired port slacks, hand-off files minus own constraints\
+ [format %+.2f [lindex $low 0]] ps ([lindex $low 1]) to [format %+.2f [lindex $high 0]] ps ([lindex $high 1])" :
+        "session failed or no port slack paired, see $work_dir/own_$scenario.log"}]
 
     lassign [run_session bare $scenario $work_dir/bare_$scenario.txt $work_dir/bare_$scenario.log] bare_status messages
     lassign [read_table $work_dir/bare_$scenario.txt] block_slacks bare_other
