@@ -15,12 +15,15 @@ block specification* and its ports and registers in the *Koheru-PTU interface*.
 This document gives the views of the block and the rules that the parent
 design must keep.
 
-The figures of the views and of the routed block come from run release, the
-build of commit 5f0dfa8 from a clean checkout by ``make signoff``. It replaced
-run closing of commit 55ed9be, whose block exceeded the IR drop limit. The port
-slack comparison of section 2.4 was not made again and still comes from run
-closing. ``make views-check-selftest`` and ``make clock-pair-report`` were run
-on the views of run release after it ended. The other figures name their run. Runs route-freeze and so-freeze are recorded in ``runs/``.
+These notes describe revision 1.1. Its figures come from run rel11, the build
+of commit 5ea3dcd from a clean checkout by ``make signoff``, which rebuilt
+release 1.0 and applied the ECO of revision 1.1 to it. The views were built
+from the ECO's final database. ``make views-check`` with the port-slack
+comparison of section 2.4, ``make views-check-selftest`` and ``make
+clock-pair-report`` were run on the views of run rel11 after it ended. The
+pins, the outline and the placement of every cell of release 1.0 are those of
+run release, which the frozen check of run rel11 holds unchanged. The other
+figures name their run.
 
 2 Views
 =======
@@ -79,7 +82,7 @@ clock-to-output of every output, the insertion delay of each clock tree
 (``min_clock_tree_path`` and ``max_clock_tree_path``) and the capacitance of
 every input. That capacitance lumps the net from the pin to the first cells,
 which is up to 15.4 fF on the west edge (``s_smp_tdata[19]``) and 20.9 fF at
-``scan_en`` (FF models, run release).
+``scan_en`` (FF models, run release; the ECO changed no net at these pins).
 
 The delay arcs of a model are nominal. The parent applies its own on-chip
 variation to them as to any cell, and its own clock uncertainty to the
@@ -107,18 +110,22 @@ given below.
 ======  ===============  ================  =======
 Corner  clk mean (ps)    aclk mean (ps)    Run
 ======  ===============  ================  =======
-ss      308.3            325.9             release
-tt      240.8            246.6             release
-ff      205.2            202.9             release
+ss      308.8            328.0             rel11
+tt      241.1            248.1             rel11
+ff      205.4            204.1             rel11
 ======  ===============  ================  =======
 
 The sign-off timer takes the arrival at one reference register near the mean,
 whose clock path it derates early and late like any other, and credits with
 the common path where it shares one with the launching register. Timed with
-the hand-off files, the port slacks of the block differed from the sign-off's
-by -16.7 to +22.9 ps at SS and -9.3 to +14.4 ps at FF on run closing. This
-comparison was not made again on run release. The hand-off files keep the
-mean, as the specification defines the budgets from it.
+the hand-off files, the port slacks of the block differ from those under its
+own constraints by -17.6 to +24.0 ps at SS, -12.4 to +17.0 ps at TT and -9.8
+to +14.8 ps at FF (views-check on the views of run rel11, 754 port slacks a
+scenario). The worst port slack that a parent sees with the hand-off files
+alone, drivers included, is +52.1 ps of setup at SS (``m_fft_tready``) and
++22.6 ps of hold at FF (``aresetn``). views-check fails a negative one. The
+hand-off files keep the mean, as the specification defines the budgets from
+it.
 
 2.5 View check
 --------------
@@ -137,15 +144,19 @@ failing on a bad input. The parts are the following.
 * For each scenario, the model is timed in a probe that holds only the block,
   and the worst setup and hold slack of every port is compared with the flat
   block's, both under the scenario's constraints without the driving cell.
+* For each scenario, the flat block is timed under the whole hand-off files,
+  drivers included, and a negative port slack fails. Its port slacks are also
+  compared with those under the block's own constraints (section 2.4).
 
 Both sides of the comparison see the same transitions and loads. The
 transitions at the ports are 0 and fall on the first index of the model's
 tables, while the output load of 10 fF falls between two load points of
 every output table, and every value is written to 0.01 ps. The largest
-difference over the six scenarios was 0.70 ps (``s_axil_araddr[1]``, FF, run
-release). The tolerance is 2 ps, nearly three times that. The faults that the
-check must find are far larger. The FF model read as the SS one was 325.3 ps
-off (``make views-check-selftest`` on the views of run release, 6 of 6 bad
+difference over the six scenarios was 0.74 ps (``s_axil_araddr[7]``, FF, run
+rel11). The tolerance is 2 ps, nearly three times that. The faults that the
+check must find are far larger. The FF model read as the SS one was 332.4 ps
+off, and a budget of ``m_fft_tready`` made 470 ps later gave a port slack of
+-417.9 ps (``make views-check-selftest`` on the views of run rel11, 7 of 7 bad
 inputs failed). On the views of the block before
 closure, the func model at SS timed without the derates was 21 to 31 ps off at
 every output.
@@ -202,18 +213,21 @@ contains no synchronizer. Let d be the arrival of aclk at its pin less that of
 clk at its pin. A later aclk takes from the setup slack of the paths from aclk
 to clk and from the hold slack of those from clk to aclk, and an earlier one
 from the other two. ``make clock-pair-report`` times the four from the
-hand-off views at SS and FF, and gives the range below (run release).
+hand-off views at SS and FF, and gives the range below (views of run rel11).
 
 ======  ==========================  ==========================  ================
 Corner  aclk to clk (setup, hold)   clk to aclk (setup, hold)   d allowed (ps)
 ======  ==========================  ==========================  ================
-ss      +1.9 ps, +110.8 ps          +428.4 ps, +35.0 ps         -110.8 to +1.9
-ff      +360.7 ps, +41.4 ps         +614.4 ps, +12.8 ps         -41.4 to +12.8
+ss      +298.9 ps, +110.2 ps        +420.0 ps, +31.2 ps         -110.2 to +31.2
+ff      +565.9 ps, +37.3 ps         +609.4 ps, +12.0 ps         -37.3 to +12.0
 ======  ==========================  ==========================  ================
 
-The parent must therefore keep d between -41.4 ps and +1.9 ps, and at or
-below 0 where it can. The sign-off timer reads the worst setup path from aclk
-to clk at +9.4 ps, so the range above is the tighter of the two.
+The parent must therefore keep d between -37.3 ps and +12.0 ps. In release
+1.0 the upper end was +1.9 ps, set by the path from the AXI4-Lite register
+``cfg_iq_gain1`` into the IQ multiplier. In revision 1.1 the multiplier reads
+the clk copies beside it, and the paths from aclk into clk end at the copies'
+inputs with about 300 ps to spare at SS, so the upper end is now set by the
+hold of the paths from clk into aclk at FF.
 
 4.2 Insertion delay
 -------------------
@@ -227,16 +241,16 @@ transition of 0.
 ========================================  ========  ========  ========  ============
 Figure                                    SS (ps)   TT (ps)   FF (ps)   Run
 ========================================  ========  ========  ========  ============
-clk insertion, latest register            318.8     --        215.7     release
-clk skew                                  24.4      --        20.2      release
-clk port-register spread                  17.1      --        12.4      release
-aclk insertion, latest register           327.4     --        204.4     release
-aclk skew                                 2.6       --        2.9       release
-aclk port-register spread                 2.6       --        2.9       release
-clk model insertion, earliest to latest   278.2     221.5     187.0     release
-                                          to 316.8  to 247.9  to 215.1
-aclk model insertion, earliest to latest  308.8     235.2     194.4     release
-                                          to 324.3  to 246.1  to 203.0
+clk insertion, latest register            326.5     --        215.7     rel11
+clk skew                                  32.0      --        20.2      rel11
+clk port-register spread                  28.0      --        14.8      rel11
+aclk insertion, latest register           336.0     --        209.6     rel11
+aclk skew                                 10.7      --        7.7       rel11
+aclk port-register spread                 10.7      --        7.7       rel11
+clk model insertion, earliest to latest   278.2     221.5     187.0     rel11
+                                          to 324.9  to 253.5  to 215.5
+aclk model insertion, earliest to latest  309.4     235.6     194.7     rel11
+                                          to 333.6  to 252.9  to 208.5
 ========================================  ========  ========  ========  ============
 
 The parent's tree must clock the registers of the block's neighbours at the
@@ -257,8 +271,8 @@ least as strongly as BUFx4_ASAP7_75t_R, and every output sees at most 10 fF.
 
 With the driver taken out and every minimum input delay at 0 from the
 sign-off's reference, no input has a negative hold slack at any corner. The
-smallest is +7.5 ps at FF and +32.2 ps at SS, both from ``aresetn`` into its
-register ``arst`` (run release). No input therefore needs the parent to hold
+smallest is +8.3 ps at FF and +33.2 ps at SS, both from ``aresetn`` into its
+register ``arst`` (run rel11). No input therefore needs the parent to hold
 it past the block's mean arrival. The reports stand in
 ``build/views-scratch/input_hold_MODE_CORNER.rpt``.
 
@@ -267,7 +281,7 @@ it past the block's mean arrival. The reports stand in
 
 The block has little hold margin of its own. Its worst hold slack at FF, with
 the block timed alone by the sign-off command, is +6.5 ps (run
-release). Flat timing of a parent with the block's netlist and SPEF may read
+rel11). Flat timing of a parent with the block's netlist and SPEF may read
 hold inside the block a few picoseconds worse than the block alone, and a
 difference of 4 to 6 ps was seen on another design on this kit. The parent
 must therefore time hold flat at FF with the block's netlist and SPEF. A path
@@ -305,14 +319,16 @@ logic behind it.
 ----------
 
 Full scan uses 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched
-by location after placement. They hold 15,867 scan flops in all, and mix clk
-and aclk flops. The lengths are given below (run release).
+by location after placement. The ECO of revision 1.1 put its 216 new flops
+into the chain of the nearest flop, ahead of it, with the lengths kept within
+one flop. The chains hold 16,083 scan flops in all, and mix clk and aclk
+flops. The lengths are given below (run rel11).
 
 =======================  ======  =========
 Chains                   Flops   Inverting
 =======================  ======  =========
-0, 3, 6, 9, 12           991     yes
-all others               992     no
+1, 2, 4                  1006    no
+all others               1005    yes
 =======================  ======  =========
 
 Every scan flop gives its scan input inverted at QN, and the chain links QN
@@ -324,7 +340,7 @@ inverts. The order of each chain stands in the stitching report
 ------------
 
 A pattern is loaded and unloaded in shift mode, with ``scan_en`` at 1 and both
-clocks at 100 MHz from one source, edge-aligned. 992 shift cycles load or
+clocks at 100 MHz from one source, edge-aligned. 1,006 shift cycles load or
 unload every chain. Capture is a func-mode cycle with ``scan_en`` at 0. The
 tester's delays are those of the shift-mode constraints, 2.0 ns of the 10 ns
 period on every port, from the mean arrival of the port's clock.
@@ -335,14 +351,14 @@ period on every port, from the mean arrival of the port's clock.
 Both modes hold ``scan_en`` by case analysis, so the models have no arc from
 it. Timed in shift mode as data, it reaches the scan flops after the delays
 below, with the slack of a switch between shift edges under the 2.0 ns budget
-(run release).
+(run rel11).
 
 ======  ================  ===============  ==============
 Corner  Delay (ps)        Setup slack      Hold slack
 ======  ================  ===============  ==============
-ss      210.6 to 258.8    7626.4 ps        128.8 ps
-tt      158.9 to 198.0    7709.2 ps        103.7 ps
-ff      129.1 to 161.0    7754.9 ps        87.3 ps
+ss      214.8 to 269.3    7604.2 ps        121.9 ps
+tt      162.0 to 203.0    7695.9 ps        100.0 ps
+ff      130.9 to 163.3    7748.1 ps        83.6 ps
 ======  ================  ===============  ==============
 
 8 Power
@@ -373,7 +389,7 @@ by half a pitch (10.8 um) from the core's west edge.
 
 The static drop within the block was 2.75% of the supply on the worst rail,
 VDD (19.3 mV at the SRAM clock buffers at (157.68, 226.53), the north end of
-one channel between the SRAMs), and 1.87% on VSS (13.1 mV), run release. The
+one channel between the SRAMs), and 1.87% on VSS (13.1 mV), run rel11. The
 sign-off fed each rail ideally over its 16 M9 straps, against the limit of 3%
 of section 11.4 of the specification. The drop in the parent's grid up to the
 straps adds to it, and the block leaves 0.25% of the supply for it. The parent
@@ -383,7 +399,7 @@ again at the parent's level.
 8.3 Power
 ---------
 
-The block drew 91.2 mW on the testbench's workload at TT (run release),
+The block drew 91.5 mW on the testbench's workload at TT (run rel11),
 about 130 mA from VDD at 0.70 V. The figure counts 3 mW for each SRAM,
 which is an estimate (section 9).
 

@@ -958,3 +958,17 @@ read NCO_LIMIT again when output 0 was formed. A write between pair K and output
 the new one. The preset and the loop now read the copies taken at C_K, so a
 write accepted at E_K or earlier is used by both, and a later one is first used
 by the next packet (sections 7.3 and 8.3).
+
+12.7 Update due at the next packet's start
+------------------------------------------
+
+Section 7.3 applies an earlier packet's update that has arrived when its output
+is formed. While the next packet's start is pending, the block decides this when
+the output before it is issued, so an update that arrives between that output
+and its own is not applied. The earlier packet's last outputs then leave with
+the loop values before the update. The case needs the update to arrive within
+one output of its due output while the next packet's pair K has been accepted.
+It was seen in a throwaway testbench case, with the 64th pilot of the earlier
+packet held to E_K + 1 of the next one, on the RTL of release 1.0 and of
+revision 1.1 alike. No run of the testbench covers it, and the block has not
+been changed.

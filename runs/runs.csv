@@ -27,3 +27,9 @@ l6-drc,2026-12-20,0090353,signoff (drc grid lvs),,,,,38 (M4.S.2 pending),,,parti
 release,2026-12-20,5f0dfa8,signoff (whole run),9.4,0,6.5,0,38 (M4.S.2 pending),14685.3,99098,make signoff from a clean checkout in 8020 s under sign-off 1.6d; SIGNOFF OPEN with drc open on the pending M4.S.2 row alone; 27 checks and every own check pass; IR VDD 2.75% VSS 1.87%
 fn-check,2026-12-20,5f0dfa8 + pilot_zero (working tree),signoff (lock design bench coverage mutants),,,,,,,,bench with the new pilot_zero run: 5 checks pass; mutants 27/30 and 20/20 with the same three survivors, each shown equivalent at the ports (runs/mutant_tests.rst)
 gs-check,2026-12-20,5f0dfa8 netlists + pilot_zero bench,signoff (gatesim),,,,,,,,gate simulation of the synthesized and final netlists of run release with the new pilot_zero run: 24 of 24 pass
+eco-1,2026-12-20,d2cc9b8 (ECO stages on run release's database),signoff (frozen structure equiv electrical slack clocks),,,-3.7,,,,,first ECO: 1183 cells added and 0 moved; frozen failed only on an except entry that matched nothing; hold missed by 3.7 ps at FF on 18 new scan links
+eco-2,2026-12-20,working tree of 01c62a0 before the scan link buffers,signoff (slack frozen),30.3,0,-2.5,,,,,hold margin 25 ps on changed nets only; one scan link into a held flop missed hold by 2.5 ps at FF; frozen passed
+eco-4,2026-12-20,01c62a0,signoff (slack frozen parasitics),30.4,0,6.5,,,,,slack passed at every corner and mode; parasitics failed on 626 nets of the new flops named with bare brackets
+eco-5,2026-12-20,5ea3dcd,signoff (parasitics),,,,,,,,new and moved instances take the database's escaped names: parasitics 3 of 3 pass
+rel11,2026-12-20,5ea3dcd,signoff (whole run),17.2,0,6.5,0,38 (M4.S.2 pending),14856,100456,make signoff of revision 1.1 from a clean checkout in 8002 s under sign-off 1.6d: 1.0 rebuilt and the ECO applied; SIGNOFF OPEN for koheru_ptu_1v1 with drc open on the pending M4.S.2 row alone; 28 checks and every own check pass; frozen passes with 1358 cells added and 0 moved
+views-rel11,2026-12-21,d90b593 checks on the views of run rel11,views-check views-check-selftest clock-pair-report,,,,,,,,views-check 49 of 49 with the port-slack comparison (hand-off minus own constraints -17.6 to +24.0 ps at SS); selftest 7 of 7; clock pair d from -37.3 to +12.0 ps

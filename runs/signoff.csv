@@ -16,3 +16,20 @@ koheru_ptu,setup_slack_ns,0.009351
 koheru_ptu,synth_cells,88945
 koheru_ptu,timed_endpoints,64560
 koheru_ptu,wire_length_um,626816
+koheru_ptu_1v1,bench_drain_cycles,8192
+koheru_ptu_1v1,bench_sample_beats_per_kcycle,800
+koheru_ptu_1v1,bench_tone_lanes,1
+koheru_ptu_1v1,bench_tone_latency_cycles,33
+koheru_ptu_1v1,cell_area_um2,14856.1
+koheru_ptu_1v1,core_area_um2,77715.6
+koheru_ptu_1v1,die_area_um2,79197.6
+koheru_ptu_1v1,drain_excess_cycles,0
+koheru_ptu_1v1,excepted_endpoints,0
+koheru_ptu_1v1,exceptions,2
+koheru_ptu_1v1,hold_slack_ns,0.006531
+koheru_ptu_1v1,period_ns,0.83333
+koheru_ptu_1v1,power_mw,91.5444
+koheru_ptu_1v1,setup_slack_ns,0.017163
+koheru_ptu_1v1,synth_cells,89935
+koheru_ptu_1v1,timed_endpoints,65424
+koheru_ptu_1v1,wire_length_um,633731
