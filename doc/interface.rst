@@ -229,12 +229,24 @@ Next packet's C_K before a packet's output 0 is formed      that packet's loop l
                                                             section 7.3)
 sb_pkt_start twice before the marked pair                   the later pulse's sb_cfo and sb_nsym are used, and the packet
                                                             has one capture edge
-sb_pkt_start while a late-estimate hold is in force         the hold ends, and the new packet starts
+sb_pkt_start while a late-estimate hold is in force         the hold ends one clk edge after the edge that samples the
+                                                            pulse, unless it waits for an owed update, which ends it
+                                                            when it arrives (specification, section 7.3)
 Tone beat out of order after a tracked symbol's 64th pilot  the symbol is drained with its estimate, and its update is
                                                             applied before the loop freezes
 Tone beat out of order while its symbol drains              missing tones leave as zeros, and tlast closes the symbol
-Earlier packet's update due after ``sb_pkt_start``          applied if it has arrived when its output is formed, and
-                                                            otherwise not awaited and never applied
+Tracked symbol of the earlier packet completed before the   its update is owed, awaited at its output and applied there
+clk edge that samples ``sb_pkt_start``                      if that output is formed before the new packet's output 0
+Tracked symbol completed on the clk edge that samples       its update is owed as above, since its fit is requested
+``sb_pkt_start``                                            before the loop acts on the pulse
+Tracked symbol completed one clk edge or more after the     its update is discarded, and the loop keeps its (w, step)
+clk edge that samples ``sb_pkt_start``                      until the new packet's output 0
+Owed update whose output is replaced by the new packet's    output 0 waits for the update, which is then discarded, and
+output 0                                                    the wait sets LATE_ESTIMATE if the update had not arrived
+``sb_pkt_start`` sampled before output 0 of a packet whose  that packet is cut from its start, and none of its updates
+pair K is already marked                                    is applied
+Tone order error and ``sb_pkt_start`` in one packet         the earlier of the two cuts decides which updates are
+                                                            applied
 clk reset alone with programmed configuration               the copies follow the registers during the reset, so the IQ
                                                             correction and packet parameters stay as programmed
 aclk reset alone in mid-packet                              the registers and committed IQ set return to their reset

@@ -27,9 +27,12 @@ Every result on the ports is defined bit for bit by this document. The reference
 model (*Koheru-PTU reference model*) implements sections 4 to 7 and is the golden
 reference of the testbench.
 
-This is revision 1.1. It defines when a configuration write takes effect
-(sections 5.4, 7.3 and 8.3), which release 1.0 left open, and is built as an
-ECO on the layout of release 1.0 (section 10.1).
+This is revision 1.2. Revision 1.1 defined when a configuration write takes
+effect (sections 5.4, 7.3 and 8.3), which release 1.0 left open. Revision 1.2
+changes how the next packet's start ends the loop of the packet before it
+(sections 6.4 and 7.3), which resolves known limit 12.7. Revision 1.1 is built as
+an ECO on the layout of release 1.0, and revision 1.2 as an ECO on the layout of
+revision 1.1 (section 10.1).
 
 2 Clocks, modes and resets
 ==========================
@@ -273,10 +276,12 @@ The outputs of the running timeline continue while n_k < K. The first output
 with n_k >= K is replaced by output 0 of the packet, at p_0 = K exactly
 (mu = 0, so y_0 = x[K]). From there, k counts the packet's outputs.
 
-At the packet start the loop is preset from the copies (section 7.3), the NCO
-phase is set to 0, pending updates of the earlier packet are discarded and any
-late-estimate hold ends. The loop loads the packet parameters from the copies
-when output 0 is formed.
+The pulse also cuts the loop of the earlier packet short (section 7.3). Updates
+of its symbols completed after the pulse are discarded, and a late-estimate hold
+ends unless it waits for an update that the cut still owes. At output 0 the loop
+is preset from the copies (section 7.3), the NCO phase is set to 0 and updates of
+the earlier packet that are still pending are discarded. The loop loads the
+packet parameters from the copies when output 0 is formed.
 
 5.5 NCO derotator
 -----------------
@@ -384,6 +389,13 @@ The symbol is kept or discarded as follows.
 * If the offending beat has index 0 it opens a new symbol, with its start mark if
   it has one. Otherwise beats are dropped up to the next beat with index 0.
 
+The pulse of ``sb_pkt_start`` that starts the next packet cuts the loop of the
+earlier packet in the same way. The updates of its symbols completed at or before
+the clk edge that samples the pulse are applied, and later ones are discarded
+(section 7.3). The pulse does not act on the tone side and sets no status bit.
+Later symbols of the earlier packet are still fitted and drained with their own
+estimates.
+
 After a clk reset the block drops beats up to the first beat with index 0, which
 opens a symbol. This sets no status bit.
 
@@ -489,35 +501,92 @@ Every update of the packet is computed and clamped with these loaded values. An 
 of the earlier packet that is still being computed at C_K therefore keeps the
 earlier packet's gains and NCO_LIMIT. A packet whose preset or output 0 comes
 after the next packet's capture edge reads the later copy from that edge on.
-This can happen only when the next pair K follows within a few pairs.
+This can happen only when the next pair K follows within a few pairs, and such a
+packet is cut from its start (below).
 
 The update of symbol n is in force from output (n + D) · L of the packet, where
 D = UPDATE_DELAY and L = SYMBOL_LENGTH as loaded at output 0. Updates are
 applied in order.
 
+A tracked symbol is completed at the clk edge A that accepts its 64th pilot, or
+its ``tlast`` beat when it has fewer than 64 pilots. Its fit is requested at A,
+and its update reaches the loop a fixed number of edges later for a 64th pilot
+and a variable number for ``tlast``, as given below. An update has arrived when
+it has reached the loop.
+
+===============================================  ==================================
+Completion                                       Update reaches the loop at edge
+===============================================  ==================================
+64th pilot accepted at A                         A + 17
+``tlast`` accepted at A, last pilot at A - d     A + 17 - d for d < 11, else A + 6
+===============================================  ==================================
+
+One fit is under way at a time. The loop computes an arrived update in 9 edges,
+after which it waits in the loop's queue for its output. The same multiplier
+computes the preset of the next packet, and an update that arrives during that
+computation waits for it, at most 5 edges.
+
 If at output (n + D) · L the update of symbol n has not arrived, output (n + D) · L
 and those after it wait (``m_fft_tvalid`` 0), ``STATUS.LATE_ESTIMATE`` is set, and
-output (n + D) · L leaves once the update has arrived. The block waits only for
-updates that can still arrive. It does not wait in the cases below, and the update
-that is not awaited is never applied, nor is any later update of the packet.
+output (n + D) · L leaves once the update has been computed. An output whose
+update has arrived but is still being computed waits for it in the same way,
+without setting LATE_ESTIMATE. The block waits only for updates that can still
+arrive. It does not wait in the cases below, and the update that is not awaited
+is never applied, nor is any later update of the packet.
 
 * For n > sb_nsym - 1 when sb_nsym is not 0. Such updates are discarded.
 * Once the loop is frozen by a tone order error in the packet (section 6.4). The
   loop freezes only after the updates of the symbols fitted before the
-  offending beat, that is, the symbols whose 64th pilot or ``tlast`` was
-  accepted before it. Those updates are awaited and applied as above, and the
-  (w, step) in force after the last of them stays until the next packet start.
-* After a pulse of ``sb_pkt_start``. The pulse ends any wait at once, and no
-  output of the earlier packet formed after the pulse waits.
+  offending beat, that is, the symbols completed before it. Those updates are
+  awaited and applied as above, and the (w, step) in force after the last of
+  them stays until the next packet's output 0.
+* Once the loop is frozen by the next packet's start, as described below.
 
-The pulse does not discard updates of the earlier packet that have arrived. The
-outputs of the earlier packet that are still formed (n_k < K, section 5.4) keep
-its schedule: an update that has arrived when its output (n + D) · L is formed is
-applied there, before or after the pulse alike. The updates left at the new
-packet's output 0 are discarded. The outcome therefore depends only on whether
-the update arrives before its output, and not on the cycle of the pulse: an
-update given well ahead of its output is applied, and an update that is never
-given is not.
+The pulse of ``sb_pkt_start`` that starts the next packet cuts the packet short
+as a tone order error does. With P the clk edge that samples the pulse, the
+updates of symbols completed at P or earlier are owed, and the updates of symbols
+completed at P + 1 or later are discarded. The loop acts on the pulse at P + 1,
+one edge after the sample input registers it, and by then the fit of a symbol
+completed at P itself has been requested, so that symbol's update is owed.
+
+An owed update is awaited at output (n + D) · L and applied there, if that output
+is formed before the next packet's output 0 (n_k < K, section 5.4). Otherwise it
+is never applied, and output 0 loads the preset as always. Updates that arrived
+before the pulse are applied at their outputs in the same way, also at outputs
+formed after the pulse. The loop is frozen once the last owed update has
+arrived, and the (w, step) in force after the last applied update stays until the
+next packet's output 0.
+
+Since one fit is under way at a time, at most one owed update has not arrived at
+P + 1. The cut proceeds as follows.
+
+* If no fit is under way at P + 1, the loop is frozen at that edge. A wait that
+  began before the pulse ends there, and the waiting output leaves without its
+  update. It can be formed from edge P + 2, and with ``m_fft_tready`` at 1 its
+  first beat is valid on ``m_fft_`` after edge P + 17.
+* If a fit is under way, the loop is frozen at the edge at which its update
+  arrives, and that update is owed. An output that waits for it sets
+  LATE_ESTIMATE like any other wait. With A the completion edge of the owed
+  symbol, the waiting output is formed by edge A + 34 at the latest, and with
+  ``m_fft_tready`` at 1 its first beat is valid on ``m_fft_`` after edge A + 49
+  at the latest.
+
+The loop decides a wait at output (n + D) · L once it has formed the output
+before it. If output 0 of the next packet takes the place of output (n + D) · L
+(n_k >= K), output 0 waits instead until the owed or arrived update has been
+computed, and the wait sets LATE_ESTIMATE if the update had not arrived. The
+update is then discarded.
+
+A packet whose output 0 is formed while a later start is already pending, that
+is, when a further pulse was sampled before the clk edge that forms its output 0,
+is cut from its start. None of its updates is applied, and its preset stays in
+force until the next packet's output 0.
+
+Which updates are applied therefore depends only on the order of two input
+events, the completions of the earlier packet's symbols on ``s_tone_`` and the
+pulse on ``sb_pkt_start``, and on pair K of the next packet, which decides the
+outputs that the earlier packet still forms. For a given pair K it does not
+depend on when an output is formed or on ``m_fft_tready``.
 
 8 Configuration and status
 ==========================
@@ -608,9 +677,14 @@ Bit                Event                                        Bit is 1 after e
 =================  ===========================================  ======================
 TONE_ORDER         ``s_tone_`` beat that breaks the order rule  E + 1
 SAMPLE_ORDER       ``s_smp_`` beat of the wrong chain           E + 2
-LATE_ESTIMATE      start of a wait for an update (section 7.3)  before the waiting
-                                                                output leaves
+LATE_ESTIMATE      start of a wait for an update that has not   before the waiting
+                   arrived (section 7.3)                        output leaves
 =================  ===========================================  ======================
+
+LATE_ESTIMATE is set by every wait for an update that has not arrived, including
+a wait for an update owed at the next packet's start (section 7.3). A wait for an
+update that has arrived but is still being computed does not set it. A wait that
+the next packet's start ends early leaves the bit set.
 
 A read returns the bits as they stand before the aclk edge that accepts its
 address. A bit that is 1 after clk edge E + 1 is therefore returned by a read
@@ -702,8 +776,8 @@ The block routed on the frozen outline fills 53.7% of the core with cells, taps
 and SRAMs (run route-freeze). Coordinates in this section are given from the
 south-west corner of the core.
 
-Revision 1.1 is built as an ECO on the layout of release 1.0, so it keeps the
-outline, the macro row and the pins of this section.
+Revisions 1.1 and 1.2 are built as ECOs on the layout of the revision before
+them, so they keep the outline, the macro row and the pins of this section.
 
 10.2 Regions
 ------------
@@ -962,13 +1036,13 @@ by the next packet (sections 7.3 and 8.3).
 12.7 Update due at the next packet's start
 ------------------------------------------
 
-Section 7.3 applies an earlier packet's update that has arrived when its output
-is formed. While the next packet's start is pending, the block decides this when
-the output before it is issued, so an update that arrives between that output
-and its own is not applied. The earlier packet's last outputs then leave with
-the loop values before the update. The case needs the update to arrive within
-one output of its due output while the next packet's pair K has been accepted.
-It was seen in a throwaway testbench case, with the 64th pilot of the earlier
-packet held to E_K + 1 of the next one, on the RTL of release 1.0 and of
-revision 1.1 alike. No run of the testbench covers it, and the block has not
-been changed.
+This limit is resolved in revision 1.2. In revision 1.1 an update of the earlier
+packet was applied if it had arrived when its output was formed. While the next
+packet's start was pending, the block decided this when the output before it was
+issued, so an update that arrived between that output and its own was not
+applied, and the outcome hung on when outputs were formed, which the ports do
+not show. The next packet's start pulse now cuts the packet as a tone order error
+does. Updates of symbols completed at or before the clk edge that samples the
+pulse are awaited at their outputs and applied, and later ones are discarded
+(section 7.3), so the outcome follows from the order of the completions and the
+pulse.
