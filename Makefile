@@ -62,9 +62,9 @@ ROUTE_DETAIL_INPUTS := $(BUILD)/route_global/$(TOP).odb flow/route_detail.tcl $(
                        flow/settings/cts.tcl flow/settings/route.tcl
 FINAL_INPUTS        := $(BUILD)/route_detail/$(TOP).odb flow/finish.tcl $(LATE) flow/settings/route.tcl
 
-# The release 1.0 build rules stand unless BUILD names the ECO's folder, whose
+# The release 1.0 build rules stand unless BUILD names an ECO's folder, whose
 # synthesis, routed and final databases come from the rules of flow/eco.mk.
-ifneq ($(abspath $(BUILD)),$(abspath $(ECO_BUILD)))
+ifeq ($(filter $(abspath $(BUILD)),$(ECO_BUILDS)),)
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -421,24 +421,37 @@ register-file-report: $(BUILD)/route_detail/$(TOP).odb
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.0 signoff-1.1
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
 
-# Revision 1.1: the release 1.0 database is rebuilt, the ECO is applied to it,
-# and the views, own checks and sign-off of revision 1.1 run on its result.
-ECO_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD)
+# Each revision after 1.0 is an ECO on the one before: the release 1.0
+# database is rebuilt, the ECOs are applied in order, and the views, own
+# checks and sign-off of the revision run on the last one's result.
+ECO_MAKE  := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD)
+ECO2_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) BASE_BUILD=$(BUILD)
 
 signoff: signoff-1.1
 
+# $(1) make command of the revision's build, $(2) its target prefix in
+# flow/eco.mk, $(3) its build folder, $(4) sign-off configuration, $(5) the
+# configuration's variables
+define revision_signoff
+	$(1) $(2) gds picture views clock-report register-file-report
+	@status=0; \
+	$(1) own-checks CHAIN_REPORT=$(3)/eco_edit/scan_chains.rpt \
+	    FOUR_STATE_RTL="$$($(1) -s $(2)-rtl-list)" || status=1; \
+	$(1) check-floorplan FLOORPLAN_DEF=$(3)/final/$(TOP).def FLOORPLAN_FLAGS=--routed views-check || status=1; \
+	signoff run $(4) $(5) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
+endef
+
+signoff-1.2:
+	$(MAKE) --no-print-directory final gds
+	$(ECO_MAKE) eco gds
+	$(call revision_signoff,$(ECO2_MAKE),eco2,$(ECO2_BUILD),signoff/koheru_ptu_1v2.toml,-D eco=$(ECO2_BUILD) -D base=$(ECO_BUILD))
+
 signoff-1.1:
 	$(MAKE) --no-print-directory final gds
-	$(ECO_MAKE) eco gds picture views clock-report register-file-report
-	@status=0; \
-	$(ECO_MAKE) own-checks CHAIN_REPORT=$(ECO_BUILD)/eco_edit/scan_chains.rpt \
-	    FOUR_STATE_RTL="$$($(ECO_MAKE) -s eco-rtl-list)" || status=1; \
-	$(ECO_MAKE) check-floorplan FLOORPLAN_DEF=$(ECO_BUILD)/final/$(TOP).def FLOORPLAN_FLAGS=--routed views-check || status=1; \
-	signoff run signoff/koheru_ptu_1v1.toml -D eco=$(ECO_BUILD) -D base=$(BUILD) -j $(SIGNOFF_JOBS) \
-	    $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
+	$(call revision_signoff,$(ECO_MAKE),eco,$(ECO_BUILD),signoff/koheru_ptu_1v1.toml,-D eco=$(ECO_BUILD) -D base=$(BUILD))
 
 # Release 1.0 on its own configuration, from the 1.0 build
 signoff-1.0: gds views clock-report register-file-report

@@ -1,130 +1,148 @@
 # ----------------------------------------------------------------------------
-# eco.mk -- revision 1.1 as an ECO on the release 1.0 layout
+# eco.mk -- revisions 1.1 and 1.2 as ECOs on the routed block
 # ----------------------------------------------------------------------------
 
-# The release 1.0 sources, scripts and database stay as they are. The change
-# of revision 1.1 is a patch that is applied to a copy of the sources, and
-# the ECO stages start from the 1.0 final database in $(BASE_BUILD).
+# The release 1.0 sources, scripts and database stay as they are. Each
+# revision is a patch that is applied, after the patches of the revisions
+# before it, to a copy of the sources. Revision 1.1 starts from the 1.0 final
+# database in $(BASE_BUILD), revision 1.2 from the 1.1 final database.
 ECO_BUILD  ?= build/eco
+ECO2_BUILD ?= build/eco2
 BASE_BUILD ?= build/flow
+ECO_BUILDS := $(abspath $(ECO_BUILD) $(ECO2_BUILD))
+
 ECO_PATCH  := eco/revision_1v1.patch
-ECO_SRC    := $(ECO_BUILD)/src
+ECO2_PATCH := eco/revision_1v2.patch
 ECO_COPY   := rtl model tb design.json tests/test_model.py
-ECO_RTL     = $(addprefix $(ECO_SRC)/,$(RTL_1V0))
 
 RTL_1V0    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SCAN_SWAP  := $(shell echo 'source flow/settings/scan.tcl; puts $$scan_swap' | tclsh)
 ECO_COPIES := $(shell echo 'source flow/settings/eco.tcl; puts $$eco_copies' | tclsh)
 ECO_CONE   := $(shell echo 'source flow/settings/eco.tcl; puts $$eco_max_cone_cells' | tclsh)
-
-.PHONY: eco-src eco-synth eco-edits eco eco-patch
-
-# ----------------------------------------------------------------------------
-# Sources of revision 1.1
-# ----------------------------------------------------------------------------
-
-# The copy's design description names the copied files, so that the
-# sign-off and the testbench read revision 1.1 from the repository root.
-$(ECO_SRC)/inputs.sha: $(ECO_PATCH) FORCE
-	@mkdir -p $(ECO_SRC)
-	@$(PYTHON) flow/stamp.py $@ $(ECO_PATCH) $(foreach dir,$(ECO_COPY),$(shell git ls-files $(dir) 2>/dev/null || find $(dir) -type f))
-
-$(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
-	@rm -rf $(addprefix $(ECO_SRC)/,rtl model tb tests design.json)
-	@cp -r --parents $(ECO_COPY) $(ECO_SRC)/
-	@ln -sfn $(abspath tests/cases) $(ECO_SRC)/tests/cases
-	@patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH) || { echo "eco: $(ECO_PATCH) does not apply"; exit 1; }
-	@$(PYTHON) flow/eco_design.py $(ECO_SRC)
-	@echo "eco: sources of revision 1.1 in $(ECO_SRC)"
-
-eco-src: $(ECO_SRC)/design.json
-
-# Writes the patch from a work tree of this repository that holds the
-# revision 1.1 sources, against this checkout's commit.
-eco-patch:
-	@test -n "$(ECO_FROM)" || { echo "eco-patch: give ECO_FROM, a work tree with the revision 1.1 sources"; exit 1; }
-	@base=$$(git rev-parse HEAD); cd $(ECO_FROM) && git diff --no-color $$base -- $(ECO_COPY) > $(abspath $(ECO_PATCH)).new || true
-	@test -s $(ECO_PATCH).new || { echo "eco-patch: no change in $(ECO_FROM)"; rm -f $(ECO_PATCH).new; exit 1; }
-	@mv $(ECO_PATCH).new $(ECO_PATCH)
-	@git apply --stat $(ECO_PATCH)
-
-# ----------------------------------------------------------------------------
-# Synthesis of revision 1.1 and the edits
-# ----------------------------------------------------------------------------
-
-$(ECO_BUILD)/synth/$(TOP).v: $(ECO_SRC)/design.json tools/synth.tcl tools/tools.mk flow/settings/kit.tcl $(SDC)
-	$(call run_synthesis,$(ECO_BUILD)/synth,$(ECO_RTL))
-	@$(PYTHON) flow/cell_counts.py $@ > $(ECO_BUILD)/synth/cell_counts.rpt
-
-eco-synth: $(ECO_BUILD)/synth/$(TOP).v
-
-$(ECO_BUILD)/edits/eco_edits.tcl: $(ECO_BUILD)/synth/$(TOP).v $(BASE_BUILD)/final/$(TOP).v flow/eco_diff.py \
-                                  flow/settings/eco.tcl flow/settings/scan.tcl
-	@mkdir -p $(dir $@)
-	@$(PYTHON) flow/eco_diff.py --start $(BASE_BUILD)/final/$(TOP).v --new $(ECO_BUILD)/synth/$(TOP).v \
-	    $(addprefix --lef ,$(wordlist 2,99,$(KIT_LEFS))) --swap $(SCAN_SWAP) --copies $(ECO_COPIES) \
-	    --max-cells $(ECO_CONE) -o $@ | tee $(dir $@)/eco_diff.log
-
-eco-edits: $(ECO_BUILD)/edits/eco_edits.tcl
-
-# ----------------------------------------------------------------------------
-# ECO stages
-# ----------------------------------------------------------------------------
-
-# $(1) script under flow/, $(2) folder of its database. The stages take
-# their settings from the same files as the 1.0 flow and from eco.tcl.
-define eco_stage
-	@rm -f $(ECO_BUILD)/$(2)/$(TOP).odb
-	@mkdir -p $(ECO_BUILD)/$(2)
-	@echo "eco: $(1)"
-	@start=$$(date +%s); \
-	FLOW_BUILD=$(abspath $(ECO_BUILD)) timeout $(TOOL_TIMEOUT) $(LAYOUT_TOOL) -exit flow/$(1).tcl \
-	    > $(ECO_BUILD)/$(2)/$(1).log 2>&1; status=$$?; \
-	echo "$$(( $$(date +%s) - start ))" > $(ECO_BUILD)/$(2)/runtime_s; \
-	if [ $$status -ne 0 ] || grep -E $(LAYOUT_FATAL) $(ECO_BUILD)/$(2)/$(1).log; then \
-	    tail -n 20 $(ECO_BUILD)/$(2)/$(1).log; rm -f $(ECO_BUILD)/$(2)/$(TOP).odb; \
-	    echo "$(1) failed, see $(ECO_BUILD)/$(2)/$(1).log"; exit 1; \
-	fi
-endef
+ECO_LIBS   := $(SLOW_LIBS)
 
 ECO_LATE := $(KIT) flow/late_common.tcl $(SDC) flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl
 
-$(ECO_BUILD)/start/inputs.sha: $(BASE_BUILD)/final/$(TOP).odb FORCE
-	@mkdir -p $(dir $@)
-	@$(PYTHON) flow/stamp.py $@ $(BASE_BUILD)/final/$(TOP).odb
+# Comparison of the layout's netlist with the patched synthesis. Revision 1.1
+# adds registers that take over loads of older ones; revision 1.2 changes
+# existing logic.
+ECO_DIFF_1V1 := --copies $(ECO_COPIES) --max-cells $(ECO_CONE)
+ECO_DIFF_1V2 := --changed $(addprefix --lib ,$(ECO_LIBS)) --max-cells $(ECO_CONE)
 
-$(ECO_BUILD)/start/$(TOP).odb: $(ECO_BUILD)/start/inputs.sha
-	@cp $(BASE_BUILD)/final/$(TOP).odb $@
+# ----------------------------------------------------------------------------
+# Rules of one revision
+# ----------------------------------------------------------------------------
 
-$(ECO_BUILD)/eco_edit/inputs.sha: $(ECO_BUILD)/start/$(TOP).odb $(ECO_BUILD)/edits/eco_edits.tcl flow/eco_edit.tcl \
-                                  flow/settings/eco.tcl flow/settings/scan.tcl $(ECO_LATE) FORCE
-	@mkdir -p $(dir $@)
-	@$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
+# $(1) target prefix, $(2) build folder, $(3) build folder of the database it
+# starts from, $(4) patches in order, $(5) comparison options, $(6) revision
+define eco_rules
 
-$(ECO_BUILD)/eco_edit/$(TOP).odb: $(ECO_BUILD)/eco_edit/inputs.sha
-	$(call eco_stage,eco_edit,eco_edit)
+.PHONY: $(1)-src $(1)-synth $(1)-edits $(1) $(1)-rtl-list
 
-$(ECO_BUILD)/route_detail/inputs.sha: $(ECO_BUILD)/eco_edit/$(TOP).odb flow/eco_route.tcl $(ECO_LATE) FORCE
-	@mkdir -p $(dir $@)
-	@$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
+# The copy's design description names the copied files, so that the
+# sign-off and the testbench read the revision from the repository root.
+$(2)/src/inputs.sha: $(4) FORCE
+	@mkdir -p $(2)/src
+	@$$(PYTHON) flow/stamp.py $$@ $(4) $$(foreach dir,$$(ECO_COPY),$$(shell git ls-files $$(dir) 2>/dev/null || find $$(dir) -type f))
 
-$(ECO_BUILD)/route_detail/$(TOP).odb: $(ECO_BUILD)/route_detail/inputs.sha
-	$(call eco_stage,eco_route,route_detail)
+$(2)/src/design.json: $(2)/src/inputs.sha
+	@rm -rf $$(addprefix $(2)/src/,rtl model tb tests design.json)
+	@cp -r --parents $$(ECO_COPY) $(2)/src/
+	@ln -sfn $$(abspath tests/cases) $(2)/src/tests/cases
+	@for patch in $(4); do \
+	    patch -s -p1 -d $(2)/src < $$$$patch || { echo "eco: $$$$patch does not apply"; exit 1; }; done
+	@$$(PYTHON) flow/eco_design.py $(2)/src
+	@echo "eco: sources of revision $(6) in $(2)/src"
 
-$(ECO_BUILD)/final/inputs.sha: $(ECO_BUILD)/route_detail/$(TOP).odb flow/finish.tcl $(ECO_LATE) FORCE
-	@mkdir -p $(dir $@)
-	@$(PYTHON) flow/stamp.py $@ $(filter-out FORCE,$^)
+$(1)-src: $(2)/src/design.json
 
-$(ECO_BUILD)/final/$(TOP).odb: $(ECO_BUILD)/final/inputs.sha
-	$(call eco_stage,finish,finish)
-	@test -f $@ || { echo "finish wrote no $@"; exit 1; }
+$(2)/synth/$$(TOP).v: $(2)/src/design.json tools/synth.tcl tools/tools.mk flow/settings/kit.tcl $$(SDC)
+	$$(call run_synthesis,$(2)/synth,$$(addprefix $(2)/src/,$$(RTL_1V0)))
+	@$$(PYTHON) flow/cell_counts.py $$@ > $(2)/synth/cell_counts.rpt
 
-eco: $(ECO_BUILD)/final/$(TOP).odb
-	@cat $(ECO_BUILD)/edits/eco_diff.log
-	@grep -h '^eco:' $(ECO_BUILD)/eco_edit/eco_edit.log
-	@cat $(ECO_BUILD)/route_detail/timing_summary.rpt
+$(1)-synth: $(2)/synth/$$(TOP).v
+
+$(2)/edits/eco_edits.tcl: $(2)/synth/$$(TOP).v $(3)/final/$$(TOP).v flow/eco_diff.py \
+                          flow/settings/eco.tcl flow/settings/scan.tcl
+	@mkdir -p $$(dir $$@)
+	@$$(PYTHON) flow/eco_diff.py --start $(3)/final/$$(TOP).v --new $(2)/synth/$$(TOP).v \
+	    $$(addprefix --lef ,$$(wordlist 2,99,$$(KIT_LEFS))) --swap $$(SCAN_SWAP) $(5) \
+	    -o $$@ | tee $$(dir $$@)/eco_diff.log
+
+$(1)-edits: $(2)/edits/eco_edits.tcl
+
+# ECO stages. They take their settings from the same files as the 1.0 flow
+# and from eco.tcl.
+$(2)/start/inputs.sha: $(3)/final/$$(TOP).odb FORCE
+	@mkdir -p $$(dir $$@)
+	@$$(PYTHON) flow/stamp.py $$@ $(3)/final/$$(TOP).odb
+
+$(2)/start/$$(TOP).odb: $(2)/start/inputs.sha
+	@cp $(3)/final/$$(TOP).odb $$@
+
+$(2)/eco_edit/inputs.sha: $(2)/start/$$(TOP).odb $(2)/edits/eco_edits.tcl flow/eco_edit.tcl \
+                          flow/settings/eco.tcl flow/settings/scan.tcl $$(ECO_LATE) FORCE
+	@mkdir -p $$(dir $$@)
+	@$$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^)
+
+$(2)/eco_edit/$$(TOP).odb: $(2)/eco_edit/inputs.sha
+	$$(call eco_stage,$(2),eco_edit,eco_edit)
+
+$(2)/route_detail/inputs.sha: $(2)/eco_edit/$$(TOP).odb flow/eco_route.tcl $$(ECO_LATE) FORCE
+	@mkdir -p $$(dir $$@)
+	@$$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^)
+
+$(2)/route_detail/$$(TOP).odb: $(2)/route_detail/inputs.sha
+	$$(call eco_stage,$(2),eco_route,route_detail)
+
+$(2)/final/inputs.sha: $(2)/route_detail/$$(TOP).odb flow/finish.tcl $$(ECO_LATE) FORCE
+	@mkdir -p $$(dir $$@)
+	@$$(PYTHON) flow/stamp.py $$@ $$(filter-out FORCE,$$^)
+
+$(2)/final/$$(TOP).odb: $(2)/final/inputs.sha
+	$$(call eco_stage,$(2),finish,finish)
+	@test -f $$@ || { echo "finish wrote no $$@"; exit 1; }
+
+$(1): $(2)/final/$$(TOP).odb
+	@cat $(2)/edits/eco_diff.log
+	@grep -h '^eco:' $(2)/eco_edit/eco_edit.log
+	@cat $(2)/route_detail/timing_summary.rpt
 
 # The copy's RTL files, for the checks that read the RTL
-.PHONY: eco-rtl-list
-eco-rtl-list:
-	@echo $(abspath $(ECO_RTL))
+$(1)-rtl-list:
+	@echo $$(abspath $$(addprefix $(2)/src/,$$(RTL_1V0)))
+endef
+
+# $(1) build folder, $(2) script under flow/, $(3) folder of its database
+define eco_stage
+	@rm -f $(1)/$(3)/$(TOP).odb
+	@mkdir -p $(1)/$(3)
+	@echo "eco: $(2)"
+	@start=$$(date +%s); \
+	FLOW_BUILD=$(abspath $(1)) timeout $(TOOL_TIMEOUT) $(LAYOUT_TOOL) -exit flow/$(2).tcl \
+	    > $(1)/$(3)/$(2).log 2>&1; status=$$?; \
+	echo "$$(( $$(date +%s) - start ))" > $(1)/$(3)/runtime_s; \
+	if [ $$status -ne 0 ] || grep -E $(LAYOUT_FATAL) $(1)/$(3)/$(2).log; then \
+	    tail -n 20 $(1)/$(3)/$(2).log; rm -f $(1)/$(3)/$(TOP).odb; \
+	    echo "$(2) failed, see $(1)/$(3)/$(2).log"; exit 1; \
+	fi
+endef
+
+$(eval $(call eco_rules,eco,$(ECO_BUILD),$(BASE_BUILD),$(ECO_PATCH),$(ECO_DIFF_1V1),1.1))
+$(eval $(call eco_rules,eco2,$(ECO2_BUILD),$(ECO_BUILD),$(ECO_PATCH) $(ECO2_PATCH),$(ECO_DIFF_1V2),1.2))
+
+# ----------------------------------------------------------------------------
+# Patches
+# ----------------------------------------------------------------------------
+
+# Writes a revision's patch from a git work tree that holds its sources, as
+# the difference from ECO_BASE (a commit of that tree holding the sources
+# that the patch applies to) to the work tree. ECO_PATCH_OUT names the patch.
+.PHONY: eco-patch
+eco-patch:
+	@test -n "$(ECO_FROM)" -a -n "$(ECO_BASE)" -a -n "$(ECO_PATCH_OUT)" || \
+	    { echo "eco-patch: give ECO_FROM (a work tree), ECO_BASE (a commit in it) and ECO_PATCH_OUT"; exit 1; }
+	@cd $(ECO_FROM) && git diff --no-color $(ECO_BASE) -- $(ECO_COPY) > $(abspath $(ECO_PATCH_OUT)).new || true
+	@test -s $(ECO_PATCH_OUT).new || { echo "eco-patch: no change in $(ECO_FROM)"; rm -f $(ECO_PATCH_OUT).new; exit 1; }
+	@mv $(ECO_PATCH_OUT).new $(ECO_PATCH_OUT)
+	@git apply --stat $(ECO_PATCH_OUT)
