@@ -5,6 +5,8 @@
 SYNTH_TOOL   := gatesyn
 LAYOUT_TOOL  := laypnr
 EQUIV_TOOL   := eqcheck
+# SAT solver of the ECO's netlist comparison: a DIMACS file in, a proof file out
+ECO_SAT      := $(EQUIV_TOOL) sat
 TOOL_TIMEOUT ?= 3600
 
 # ----------------------------------------------------------------------------
