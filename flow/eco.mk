@@ -17,9 +17,12 @@ ECO_COPY   := rtl model tb design.json tests/test_model.py
 
 RTL_1V0    := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SCAN_SWAP  := $(shell echo 'source flow/settings/scan.tcl; puts $$scan_swap' | tclsh)
-ECO_COPIES := $(shell echo 'source flow/settings/eco.tcl; puts $$eco_copies' | tclsh)
-ECO_CONE   := $(shell echo 'source flow/settings/eco.tcl; puts $$eco_max_cone_cells' | tclsh)
+eco_setting = $(shell echo 'source flow/settings/eco.tcl; puts $$$(1)' | tclsh)
+ECO_COPIES := $(call eco_setting,eco_copies)
+ECO_CONE   := $(call eco_setting,eco_max_cone_cells)
+DONT_USE   := $(shell echo 'source flow/settings/kit.tcl; puts $$dont_use_cells' | tclsh)
 ECO_LIBS   := $(SLOW_LIBS)
+ECO_THREADS ?= 4
 
 ECO_LATE := $(KIT) flow/late_common.tcl $(SDC) flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl
 
@@ -27,7 +30,10 @@ ECO_LATE := $(KIT) flow/late_common.tcl $(SDC) flow/settings/place.tcl flow/sett
 # adds registers that take over loads of older ones; revision 1.2 changes
 # existing logic.
 ECO_DIFF_1V1 := --copies $(ECO_COPIES) --max-cells $(ECO_CONE)
-ECO_DIFF_1V2 := --changed $(addprefix --lib ,$(ECO_LIBS)) --max-cells $(ECO_CONE)
+ECO_DIFF_1V2 := --changed $(addprefix --lib ,$(ECO_LIBS)) --sat "$(ECO_SAT)" --threads $(ECO_THREADS) \
+                --prefix $(call eco_setting,eco_logic_prefix) --max-cells $(call eco_setting,eco_logic_max_cells) \
+                --inverter $(call eco_setting,eco_logic_inverter) --dont-use $(foreach cell,$(DONT_USE),'$(cell)') \
+                --report $(ECO2_BUILD)/edits/eco_diff.rpt
 
 # ----------------------------------------------------------------------------
 # Rules of one revision
@@ -65,9 +71,11 @@ $(1)-synth: $(2)/synth/$$(TOP).v
 $(2)/edits/eco_edits.tcl: $(2)/synth/$$(TOP).v $(3)/final/$$(TOP).v flow/eco_diff.py \
                           flow/settings/eco.tcl flow/settings/scan.tcl
 	@mkdir -p $$(dir $$@)
+	@rm -f $$@
 	@$$(PYTHON) flow/eco_diff.py --start $(3)/final/$$(TOP).v --new $(2)/synth/$$(TOP).v \
 	    $$(addprefix --lef ,$$(wordlist 2,99,$$(KIT_LEFS))) --swap $$(SCAN_SWAP) $(5) \
 	    -o $$@ | tee $$(dir $$@)/eco_diff.log
+	@test -s $$@ || { echo "eco_diff wrote no edits, see $$(dir $$@)eco_diff.log"; exit 1; }
 
 $(1)-edits: $(2)/edits/eco_edits.tcl
 

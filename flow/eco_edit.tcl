@@ -15,7 +15,23 @@ source $edits
 
 read_stage_corners start
 set ::clock_tree_built 1
-read_sdc $sdc_func
+
+# Functional constraints are read under their own mode name first: reading
+# another mode's would otherwise take over the default mode and drop them.
+# The corners' scenes time the functional mode, and each further mode of
+# eco_hold_modes gets a scene at each corner, so that repair sees its hold.
+set mode_sdc [dict create func $sdc_func shift $sdc_shift]
+set corner_libs [dict create ss $slow_libs ff $fast_libs]
+read_sdc -mode func $sdc_func
+foreach mode $eco_hold_modes {
+    if {$mode eq "func"} continue
+    if {![dict exists $mode_sdc $mode]} { fail "no constraints for mode $mode" }
+    read_sdc -mode $mode [dict get $mode_sdc $mode]
+    foreach corner $corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libs $corner]
+    }
+}
+set_scene [lindex $corners 0]
 set_wire_parasitics
 set_dont_use $sized_dont_use
 set db         [ord::get_db]
@@ -45,6 +61,29 @@ set start_pins {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     dict set start_pins [$net getName] [pin_list $net]
+}
+
+proc is_output {iterm} { expr {[$iterm getIoType] eq "OUTPUT"} }
+
+proc unloaded {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![is_output $iterm]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { return 0 }
+    }
+    return 1
+}
+
+proc removable {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && ![$master isSequential] && [$master getType] eq "CORE"}
+}
+
+# Cells that drove no load before the edits are left as they are.
+set dead_before {}
+foreach inst [$block getInsts] {
+    if {[removable $inst] && [unloaded $inst]} { dict set dead_before [$inst getName] 1 }
 }
 
 # Fill gives way to the new cells. Each filler is laid again where it stood
@@ -92,8 +131,6 @@ proc connect_pin {inst pin net_name} {
     if {$held} { $net setDoNotTouch 1 }
 }
 
-proc is_output {iterm} { expr {[$iterm getIoType] eq "OUTPUT"} }
-
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -101,6 +138,18 @@ proc centre {inst} {
 
 proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# The summary lines of each further mode come from the corners' report, run
+# over that mode's scenes.
+proc report_mode_timing {label summary} {
+    set corners $::corners
+    foreach mode $::eco_hold_modes {
+        if {$mode eq "func"} continue
+        set ::corners [lmap corner $corners { string cat ${mode}_$corner }]
+        report_corner_timing $label $summary
+    }
+    set ::corners $corners
 }
 
 # ----------------------------------------------------------------------------
@@ -149,30 +198,13 @@ puts "eco: [llength $new_insts] cells added, $moved load pins moved"
 
 # Cells of the layout whose outputs no longer reach a load are removed, in
 # rounds, since each removal can leave its drivers without loads.
-proc unloaded {inst} {
-    foreach iterm [$inst getITerms] {
-        if {![is_output $iterm]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { return 0 }
-    }
-    return 1
-}
-
-set dead_before {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} continue
-    if {[unloaded $inst]} { dict set dead_before [$inst getName] 1 }
-}
-
 set removed {}
+set removed_names {}
 set sweep 1
 while {$sweep} {
     set sweep 0
     foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} continue
+        if {![removable $inst]} continue
         if {[dict exists $dead_before [$inst getName]] || ![dict exists $start_status [$inst getName]]} continue
         if {![unloaded $inst]} continue
         set outputs {}
@@ -180,6 +212,7 @@ while {$sweep} {
             if {[is_output $iterm] && [$iterm getNet] ne "NULL"} { lappend outputs [$iterm getNet] }
         }
         lappend removed "[$inst getName] [[$inst getMaster] getName]"
+        lappend removed_names [$inst getName]
         odb::dbInst_destroy $inst
         foreach net $outputs {
             if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} { odb::dbNet_destroy $net }
@@ -191,6 +224,23 @@ set stream [open $report_dir/removed_cells.rpt w]
 puts $stream [join $removed "\n"]
 close $stream
 puts "eco: [llength $removed] dead cells removed"
+
+# An edit list that names the cells it leaves without loads must see exactly
+# those removed.
+if {[info exists eco_removed]} {
+    set extra {}
+    foreach name $removed_names {
+        if {$name ni $eco_removed} { lappend extra $name }
+    }
+    set missing {}
+    foreach name $eco_removed {
+        if {$name ni $removed_names} { lappend missing $name }
+    }
+    if {[llength $extra] || [llength $missing]} {
+        fail "removed cells differ from the edit list: [llength $extra] more ([lrange $extra 0 2]),\
+            [llength $missing] fewer ([lrange $missing 0 2])"
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -502,6 +552,7 @@ foreach net [$block getNets] {
 puts "eco: [llength $held_nets] unchanged nets held from repair"
 estimate_parasitics -placement
 report_corner_timing placed $summary
+report_mode_timing placed $summary
 repair_design
 count_moved repair_design
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp {*}[tool_options eco_repair_timing]
@@ -589,6 +640,7 @@ global_connect
 global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_corner_timing global $summary
+report_mode_timing global $summary
 
 report_checks -path_delay max -group_path_count $report_path_count -sort_by_slack -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 1 > $report_dir/setup_paths.rpt
