@@ -33,3 +33,6 @@ eco-4,2026-12-20,01c62a0,signoff (slack frozen parasitics),30.4,0,6.5,,,,,slack 
 eco-5,2026-12-20,5ea3dcd,signoff (parasitics),,,,,,,,new and moved instances take the database's escaped names: parasitics 3 of 3 pass
 rel11,2026-12-20,5ea3dcd,signoff (whole run),17.2,0,6.5,0,38 (M4.S.2 pending),14856,100456,make signoff of revision 1.1 from a clean checkout in 8002 s under sign-off 1.6d: 1.0 rebuilt and the ECO applied; SIGNOFF OPEN for koheru_ptu_1v1 with drc open on the pending M4.S.2 row alone; 28 checks and every own check pass; frozen passes with 1358 cells added and 0 moved
 views-rel11,2026-12-21,d90b593 checks on the views of run rel11,views-check views-check-selftest clock-pair-report,,,,,,,,views-check 49 of 49 with the port-slack comparison (hand-off minus own constraints -17.6 to +24.0 ps at SS); selftest 7 of 7; clock pair d from -37.3 to +12.0 ps
+eco2-dry,2026-12-21,576796b,netlist comparison (no layout),,,,,,,,94 registers changed and 1 added; 20 nets re-driven; 69 cells added and 14 removed in the edit list; 41 pins moved; goals of koheru_ptu_1v2 set from it
+drc-retry,2026-12-21,d6322c4 (the build of run rel11),signoff (drc),,,,,38 (M4.S.2 pending),,,the pending tool: row tried again on the revision 1.1 layout under sign-off 1.6d in 3241 s: the same 38 M4.S.2 markers in the SRAM abstract and nothing else judged
+fn-1v2,2026-12-21,7a00774,signoff (lock design bench coverage mutants),,,,,,,,koheru_ptu_1v2 on the revision 1.2 sources: 5 checks pass; bench 12 entries with pulse_sweep; coverage 96.76% lines and 95.64% branches; mutants 27/30 and 20/20 with the three survivors of release 1.0
