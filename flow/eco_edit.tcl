@@ -476,6 +476,14 @@ foreach chain $order {
 set share [expr {$base + ($extra ? 1 : 0)}]
 
 set stitched 0
+
+# The links of an earlier ECO keep their names, so numbering goes on past them.
+set link_offset 0
+foreach inst [$block getInsts] {
+    if {[regexp {^eco_scan_link_(\d+)$} [$inst getName] -> number] && $number >= $link_offset} {
+        set link_offset [expr {$number + 1}]
+    }
+}
 foreach entry $new_flops {
     set inst [lindex $entry 0]
     set spot [centre $inst]
@@ -500,8 +508,9 @@ foreach entry $new_flops {
     if {[dict exists $start_status [$member getName]]} {
         # A flop of the layout is held from repair, so its new scan input
         # gets a buffer that repair may size.
-        set buffer [new_inst eco_scan_link_$stitched $eco_scan_link_buffer]
-        set link_net [odb::dbNet_create $block eco_scan_link_${stitched}_net]
+        set link_number [expr {$link_offset + $stitched}]
+        set buffer [new_inst eco_scan_link_$link_number $eco_scan_link_buffer]
+        set link_net [odb::dbNet_create $block eco_scan_link_${link_number}_net]
         [$buffer findITerm A] connect $link
         [$buffer findITerm Y] connect $link_net
         lassign [$member getLocation] x y
