@@ -429,7 +429,7 @@ SIGNOFF_FLAGS ?=
 ECO_MAKE  := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD)
 ECO2_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) BASE_BUILD=$(BUILD)
 
-signoff: signoff-1.1
+signoff: signoff-1.2
 
 # $(1) make command of the revision's build, $(2) its target prefix in
 # flow/eco.mk, $(3) its build folder, $(4) sign-off configuration, $(5) the

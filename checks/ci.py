@@ -11,18 +11,24 @@ from pathlib import Path
 
 SIGNOFF = "signoff run signoff/koheru_ptu.toml"
 SIGNOFF_1V1 = "signoff run signoff/koheru_ptu_1v1.toml"
+SIGNOFF_1V2 = "signoff run signoff/koheru_ptu_1v2.toml"
 EARLY_DEF = "build/flow/scan_stitch/koheru_ptu.def"
 
 # name, command, time-out in seconds, verdict rule. The coverage and mutants
-# of release 1.0 ran in its sign-off, and its RTL and testbench no longer
-# change, so CI runs them on the revision 1.1 sources alone.
+# of release 1.0 and revision 1.1 ran in their sign-off runs, and their RTL
+# and testbenches no longer change, so CI runs them on the revision 1.2
+# sources alone.
 STEPS = [
     ("model", "python3 -m pytest -q tests", 600, "exit"),
     ("function", f"{SIGNOFF} --only lock,design,bench --out build/signoff/ci-function -j 8",
      3600, "signoff"),
     ("source-1.1", "make eco-src", 300, "exit"),
     ("model-1.1", "cd build/eco/src && python3 -m pytest -q tests", 600, "exit"),
-    ("function-1.1", f"{SIGNOFF_1V1} --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-1v1 -j 8",
+    ("function-1.1", f"{SIGNOFF_1V1} --only lock,design,bench --out build/signoff/ci-function-1v1 -j 8",
+     3600, "signoff"),
+    ("source-1.2", "make eco2-src", 300, "exit"),
+    ("model-1.2", "cd build/eco2/src && python3 -m pytest -q tests", 600, "exit"),
+    ("function-1.2", f"{SIGNOFF_1V2} --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-1v2 -j 8",
      3600, "signoff"),
     ("flow", "make ci-flow", 3600, "exit"),
     ("equivalence", "make equivalence", 3600, "exit"),
