@@ -12,11 +12,12 @@ the requirements, with nothing run. A third set came from a reading of the RTL
 against the reference model and the specification's known limits after RTL
 freeze, and each of its cases was confirmed in a directed simulation of the RTL.
 A fourth set belongs to revision 1.1 and concerns the timing of configuration
-writes. Each case is listed with its severity, the fix now in the *Koheru-PTU
-block specification*, whose section numbers are given in brackets, and the run
-that covers it. Testbench runs are named by their plusarg (``+test=NAME``), and
-flow runs by their record in ``runs/``. Section 5 gives the outcome of each
-cover as it stands.
+writes, and a fifth set belongs to revision 1.2 and concerns the end of a
+packet's loop at the next packet's start. Each case is listed with its severity,
+the fix now in the *Koheru-PTU block specification*, whose section numbers are
+given in brackets, and the run that covers it. Testbench runs are named by their
+plusarg (``+test=NAME``), and flow runs by their record in ``runs/``. Section 6
+gives the outcome of each cover as it stands.
 
 1 First set
 ===========
@@ -142,7 +143,56 @@ E6    The ECO's sweep of dead gates removes cells of the 1.0      minor     Ever
       layout, against the rule that no start cell is removed.               with a reason, and a goal bounds their number.
 ====  ==========================================================  ========  ==========================================================  ===============================
 
-5 Outcomes
+5 Revision 1.2
+==============
+
+The cases of revision 1.2 are given below. Revision 1.1 ended every wait of the
+earlier packet at the next packet's start pulse and applied an update that had
+arrived when its output was formed, which left known limit 12.7. Revision 1.2
+cuts the packet at the pulse as a tone order error does (6.4, 7.3, 12.7).
+
+====  ==========================================================  ========  ==========================================================  ===============================
+Case  Failing case                                                Severity  Fix                                                         Cover
+====  ==========================================================  ========  ==========================================================  ===============================
+U1    A rule that counts an update as arrived once it is in the   serious   The next packet's start pulse cuts the packet as a tone     pulse_sweep
+      loop's update queue leaves limit 12.7 in place. The loop              order error does. Updates of symbols completed at or
+      takes an update and enters it in its queue nine edges                 before the edge that samples the pulse are owed and
+      later, after an eight-step computation. With the next                 awaited, and later ones are discarded (7.3, 12.7). This
+      start pending, an update taken between the resolve of                 supersedes the fix of T4, and the pulse no longer ends a
+      the output before its own (edge I_p + 1) and the issue                wait for an owed update (S1).
+      of its output (edge I) enters the queue after I, so such
+      a rule only renames the limit. An update taken from
+      I_p - 5 to I_p is already awaited, as an update being
+      computed was in revision 1.1.
+U2    The forming of an output cannot be told from the ports.     serious   The outcome depends only on the order of two input events,  pulse_sweep
+      An output formed when a credit returns can wait in the                the symbol completions on s_tone\_ and the pulse on
+      16-beat output queue while m_fft_tready is low and leave              sb_pkt_start. The time from tlast to the update, 6 to 17
+      40 cycles later, and for a symbol with fewer than 64                  edges, is stated (7.3).
+      pilots the time from tlast to its update is not fixed.
+U3    Replacing whole register cones in the ECO costs far more    serious   The RTL change reaches the existing abort, stop and skip    rel12 (goals, frozen, slack)
+      than estimated, 400 to 700 cells and 400 rerouted nets                nets through a few gates. The ECO rebuilds only the logic
+      against 30 to 80 gates, and the swept cones carry hold                between changed internal nets and unchanged registers. Its
+      buffers of earlier runs.                                              goals are set after a dry run of the netlist comparison
+                                                                            and before the first layout run, and hold is repaired at
+                                                                            SS and FF in both modes (11.1).
+====  ==========================================================  ========  ==========================================================  ===============================
+
+The points below were worked through on the revision 1.2 RTL and showed no
+fault. Those marked (sim) were also run in a throwaway directed simulation,
+which is not kept, and the others were read only.
+
+* the handshake of loop_ready and the issue, which stays registered with no
+  combinational loop
+* an update on the edge of issue_start, and a packet cut from its start (sim)
+* stale entries of the update queue, which are cleared at output 0
+* a clk reset alone and an aclk reset alone
+* a second pulse of sb_pkt_start (sim)
+* the sb_nsym limits at 1 and 2 (sim)
+* UPDATE_DELAY at 1 and at 7 (sim)
+* a fit of the previous packet still under way at the pulse (sim), which holds
+  the cut up to 17 edges and delays no wait
+
+6 Outcomes
 ==========
 
 The outcomes rest on the runs below. The testbench and the four-state check ran
@@ -153,7 +203,10 @@ and in the four-state simulator. The layout cases rest on the records route-free
 so-freeze in ``runs/``. The revision 1.1 set rests on the partial sign-off run fn-1v1 (lock,
 design, bench, coverage and mutants of the configuration koheru_ptu_1v1 on the
 patched RTL) and on runs of the same testbench on the 1.0 RTL, whose failures
-are quoted below.
+are quoted below. The revision 1.2 set rests in the same way on the partial run
+fn-1v2 of the configuration koheru_ptu_1v2 and on a run of the revision 1.2
+testbench on the revision 1.1 RTL, and on the sign-off run of revision 1.2
+(``runs/eco2_trials.rst``).
 
 ==========================  ==========================================  ==============================================
 Run                         Command or record                           Result
@@ -226,4 +279,15 @@ E5    passing   iq_commit passes on the revision 1.1 RTL (fn-1v1). On the 1.0 RT
                 differed, the first at line 176 of the FFT outputs.
 E6    passing   The frozen check of koheru_ptu_1v1 passed on the ECO layout with 0 cells removed
                 (eco-2, ``runs/eco_trials.rst``).
+U1    passing   pulse_sweep passes on the revision 1.2 RTL (fn-1v2). On the revision 1.1 RTL it
+                failed at packet output 600 of packets 1 to 3, 7 and 8, completed 3, 1 and 0 edges
+                before the pulse, whose owed updates arrive after it and were lost.
+U2    passing   pulse_sweep passes on the revision 1.2 RTL with ``m_fft_tready`` free and held low
+                and on symbols ended by ``tlast`` (fn-1v2). On the revision 1.1 RTL it failed at
+                packet output 600 of packets 13, 14 and 16, held low and completed 1 and 2 edges
+                after the pulse, whose discarded updates had arrived before that output was formed.
+U3    open      The dry run eco2-dry gave 69 cells added, 14 removed and 41 pins moved. Trial
+                eco2-2 added 79 cells and removed 14, with no cell of revision 1.1 moved or
+                resized (``runs/eco2_trials.rst``). The sign-off's frozen, goals and slack checks
+                of the release run decide the case.
 ====  ========  ====================================================================================
