@@ -39,3 +39,69 @@ logic. The proofs are what find the 94 registers.
 The ECO's goals of ``signoff/koheru_ptu_1v2.toml`` were set from this run and
 committed before the first layout run of the ECO: at most 150 cells added, 20
 removed, 0 moved, 0 resized and 400 nets rerouted.
+
+2 eco2-1: a name of the earlier ECO
+===================================
+
+The first layout run (``make eco2 BUILD=build/eco2`` at commit 8e8feba, 8
+threads) placed the 69 cells with every cell of revision 1.1 fixed and
+removed the 14 gates, then stopped while it stitched the new flop:
+
+::
+
+    FLOW-FATAL: cannot create instance eco_scan_link_0
+
+The scan link buffer into a held flop was named by the count of stitched
+flops, which starts at 0 in each ECO, and revision 1.1 already holds
+``eco_scan_link_0``. The edit stage now numbers new links past the highest
+number that the layout holds (commit 02bc64a).
+
+3 eco2-2: the layout of revision 1.2
+====================================
+
+The same make command at commit 02bc64a rebuilt the revision 1.1 ECO first,
+since its edit script had changed, and the rebuilt 1.1 DEF was identical to
+that of run rel11. The 1.2 stages took 4 min 57 s in all. The lines of the
+edit stage are given below.
+
+::
+
+    eco: 69 cells added, 41 load pins moved
+    eco: 14 dead cells removed
+    eco: 0 cells of the layout moved after placement
+    eco: 1 new flops stitched into 16 chains of at most 1006 flops
+    eco: 103745 unchanged nets held from repair
+    eco: 0 cells of the layout moved after repair
+    eco: 163 nets with changed pins lose their wires
+
+The placement estimate before repair missed setup at SS by 214.6 ps on 92
+endpoints, where the new gates drove the re-driven nets of the loop's intake
+enables at their first size. Repair of the changed nets, with the cells of
+revision 1.1 held, added 10 cells and brought the global-route estimate to
++7.0 ps. Hold was repaired with a 25 ps margin at SS and FF in functional and
+shift mode, and the estimates after global routing were +23.2 and +8.4 ps in
+both modes. The flow's routed summary equals that of revision 1.1, so the
+worst paths lie outside the change.
+
+============================  ================  ================
+Figure (flow's own, routed)   revision 1.1      revision 1.2
+============================  ================  ================
+setup at SS                   +11.0 ps          +11.0 ps
+hold at SS                    +23.1 ps          +23.1 ps
+setup at FF                   +188.2 ps         +188.1 ps
+hold at FF                    +7.9 ps           +7.9 ps
+============================  ================  ================
+
+A count from the two final DEFs, with fill left out, gave 79 cells added (67
+of the edit list's 69, since repair remapped two new gates, 10 cells of setup
+repair, one hold buffer and the scan link buffer), 14 removed and none of
+revision 1.1 moved or resized, inside the goals. 31 fillers changed size where new cells took their place.
+The equivalence check of the project (``make equivalence`` on the 1.2 final
+netlist against the 1.2 RTL, run eco2-equiv) passed in 93 s:
+
+::
+
+    Verdict: EQUIVALENT (exit 0)
+
+No partial sign-off ran on this layout. The release run rel12 is its
+sign-off.
