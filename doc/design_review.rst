@@ -286,8 +286,9 @@ U2    passing   pulse_sweep passes on the revision 1.2 RTL with ``m_fft_tready``
                 and on symbols ended by ``tlast`` (fn-1v2). On the revision 1.1 RTL it failed at
                 packet output 600 of packets 13, 14 and 16, held low and completed 1 and 2 edges
                 after the pulse, whose discarded updates had arrived before that output was formed.
-U3    open      The dry run eco2-dry gave 69 cells added, 14 removed and 41 pins moved. Trial
-                eco2-2 added 79 cells and removed 14, with no cell of revision 1.1 moved or
-                resized (``runs/eco2_trials.rst``). The sign-off's frozen, goals and slack checks
-                of the release run decide the case.
+U3    passing   The dry run eco2-dry gave 69 cells added, 14 removed and 41 pins moved, and the
+                goals were set from it before the first layout run. In run rel12 the frozen check
+                passed against the revision 1.1 database with 79 cells added, 14 removed, none
+                moved or resized and 193 nets rerouted, every goal was met, and slack passed at
+                every corner in both modes with hold at +6.5 ps (FF) and +23.1 ps (SS).
 ====  ========  ====================================================================================

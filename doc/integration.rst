@@ -15,15 +15,28 @@ block specification* and its ports and registers in the *Koheru-PTU interface*.
 This document gives the views of the block and the rules that the parent
 design must keep.
 
-These notes describe revision 1.1. Its figures come from run rel11, the build
-of commit 5ea3dcd from a clean checkout by ``make signoff``, which rebuilt
-release 1.0 and applied the ECO of revision 1.1 to it. The views were built
-from the ECO's final database. ``make views-check`` with the port-slack
-comparison of section 2.4, ``make views-check-selftest`` and ``make
-clock-pair-report`` were run on the views of run rel11 after it ended. The
-pins, the outline and the placement of every cell of release 1.0 are those of
-run release, which the frozen check of run rel11 holds unchanged. The other
-figures name their run.
+These notes describe revision 1.2. It changes how the pulse that starts the
+next packet ends the loop of the packet before it (specification, sections 6.4
+and 7.3), and it keeps the ports and registers of revision 1.1.
+
+Revision 1.2 is built as an ECO on the final database of revision 1.1, which is
+an ECO on release 1.0 (specification, section 10.1). It keeps the ports, pins,
+pin order, outline and clock tree of revision 1.1, and the placement of every
+revision 1.1 cell except the 14 gates of the loop that only the replaced logic
+used, which it removes. Its one new register (``u_sample_path.u_loop.cut_owed``)
+is a new sink of the clk tree. The frozen check of run rel12 against the
+revision 1.1 final database passed 7 of 7 items, with the 14 removed gates and
+the new sink under its exceptions.
+
+The figures come from run rel12, the build of commit 48bcc8e from a fresh clone
+by ``make signoff``, which rebuilt release 1.0, applied the ECO of revision 1.1
+to it and the ECO of revision 1.2 to the result. The views were built from the
+final database of revision 1.2. ``make views-check`` with the port-slack
+comparison of section 2.4 ran on them within ``make signoff`` and passed 49 of
+49 items. ``make clock-pair-report``, which ``make signoff`` does not run, was
+run on the same views on its own. The IR drop, the power and the block's own
+worst hold slack are figures of the sign-off of run rel12. The other figures
+name their run.
 
 2 Views
 =======
@@ -31,10 +44,12 @@ figures name their run.
 2.1 Files
 ---------
 
-``make views`` writes the views below into ``build/flow/views/`` from the final
-database, and ``make views-check`` reads them back (section 2.5). The layout
-is built with TONE_LANES = 1. Another lane count changes the width of the
-``m_det_`` ports and needs a layout of its own.
+``make views`` writes the views below into the ``views/`` folder of the build
+that ``BUILD`` names, from its final database. In run rel12, ``make signoff``
+wrote those of revision 1.2 into ``build/eco2/views/``, 16 files in all, and
+``make views-check`` reads them back (section 2.5). The layout is built with
+TONE_LANES = 1. Another lane count changes the width of the ``m_det_`` ports
+and needs a layout of its own.
 
 ====================================  =====================================================================
 File                                  Content
@@ -82,7 +97,7 @@ clock-to-output of every output, the insertion delay of each clock tree
 (``min_clock_tree_path`` and ``max_clock_tree_path``) and the capacitance of
 every input. That capacitance lumps the net from the pin to the first cells,
 which is up to 15.4 fF on the west edge (``s_smp_tdata[19]``) and 20.9 fF at
-``scan_en`` (FF models, run release; the ECO changed no net at these pins).
+``scan_en`` (FF models of run rel12).
 
 The delay arcs of a model are nominal. The parent applies its own on-chip
 variation to them as to any cell, and its own clock uncertainty to the
@@ -104,28 +119,28 @@ arrival as a number of their corner, set once at the head of each clock's
 section (``clk_arrival``, ``aclk_arrival``), and add it to every input delay
 and take it from every output delay. They hold the clocks, uncertainties,
 derates, the driving cell and load of the specification, the mode's case
-analysis and the budgets, and read in any SDC timer. The mean arrivals are
-given below.
+analysis and the budgets, and read in any SDC timer. The mean arrivals that
+the hand-off files of run rel12 set are given below.
 
 ======  ===============  ================  =======
 Corner  clk mean (ps)    aclk mean (ps)    Run
 ======  ===============  ================  =======
-ss      308.8            328.0             rel11
-tt      241.1            248.1             rel11
-ff      205.4            204.1             rel11
+ss      308.7            328.0             rel12
+tt      241.1            248.1             rel12
+ff      205.4            204.1             rel12
 ======  ===============  ================  =======
 
 The sign-off timer takes the arrival at one reference register near the mean,
 whose clock path it derates early and late like any other, and credits with
 the common path where it shares one with the launching register. Timed with
 the hand-off files, the port slacks of the block differ from those under its
-own constraints by -17.6 to +24.0 ps at SS, -12.4 to +17.0 ps at TT and -9.8
-to +14.8 ps at FF (views-check on the views of run rel11, 754 port slacks a
-scenario). The worst port slack that a parent sees with the hand-off files
-alone, drivers included, is +52.1 ps of setup at SS (``m_fft_tready``) and
-+22.6 ps of hold at FF (``aresetn``). views-check fails a negative one. The
-hand-off files keep the mean, as the specification defines the budgets from
-it.
+own constraints by -17.6 to +24.0 ps at SS, -12.4 to +17.5 ps at TT and -9.8
+to +14.8 ps at FF (views-check of run rel12, 754 port slacks a scenario, the
+same range in both modes). The worst port slack that a parent sees with the
+hand-off files alone, drivers included, is +52.2 ps of setup at SS
+(``m_fft_tready``) and +22.5 ps of hold at FF (``aresetn``), run rel12.
+views-check fails a negative one. The hand-off files keep the mean, as the
+specification defines the budgets from it.
 
 2.5 View check
 --------------
@@ -150,16 +165,16 @@ failing on a bad input. The parts are the following.
 
 Both sides of the comparison see the same transitions and loads. The
 transitions at the ports are 0 and fall on the first index of the model's
-tables, while the output load of 10 fF falls between two load points of
-every output table, and every value is written to 0.01 ps. The largest
-difference over the six scenarios was 0.74 ps (``s_axil_araddr[7]``, FF, run
-rel11). The tolerance is 2 ps, nearly three times that. The faults that the
-check must find are far larger. The FF model read as the SS one was 332.4 ps
-off, and a budget of ``m_fft_tready`` made 470 ps later gave a port slack of
--417.9 ps (``make views-check-selftest`` on the views of run rel11, 7 of 7 bad
-inputs failed). On the views of the block before
-closure, the func model at SS timed without the derates was 21 to 31 ps off at
-every output.
+tables, while the output load of 10 fF falls between two load points of every
+output table, and every value is written to 0.01 ps. The largest difference
+over the six scenarios was 0.73 ps (``s_axil_araddr[7]``, FF, run rel12). The
+tolerance is 2 ps, nearly three times that. The faults that the check must find
+are far larger. The FF model read as the SS one was 332.4 ps off, and a budget
+of ``m_fft_tready`` made 470 ps later gave a port slack of -417.8 ps (``make
+views-check-selftest`` on the views of run rel12 after the run's views-check,
+7 of 7 bad inputs failed). On views of the block
+built before run closing, the func model at SS timed without the derates was 21
+to 31 ps off at every output.
 
 3 Outline and pins
 ==================
@@ -177,28 +192,30 @@ SRAM row stands against the north edge of the core.
 
 Every signal pin is a rectangle of 0.024 um by 0.084 um on the die edge, with
 its long side across the edge. The pins lie in the groups below, with the span
-of each group along its edge, counted from the south-west corner. No pin is on
-the north edge.
+of each group along its edge, counted from the south-west corner, as the
+abstract of run rel12 gives them. No pin is on the north edge.
 
-==========================================  =====  =====  ======  =====================  =======
-Pins                                        Edge   Layer  Count   Span (um)              Run
-==========================================  =====  =====  ======  =====================  =======
-``s_smp_``                                  west   M4     27      y 186.444 to 188.940   release
-``m_fft_``                                  west   M4     32      y 139.692 to 142.668   release
-``s_tone_``                                 west   M4     93      y 57.228 to 139.596    release
-``m_det_``                                  east   M4     52      y 101.964 to 106.860   release
-``s_axil_``                                 south  M5     106     x 181.644 to 227.148   release
-``aresetn``                                 south  M5     1       x 265.452              release
-``sb_``                                     south  M5     37      x 272.652 to 294.444   release
-``rst_n``                                   south  M5     1       x 298.860              release
-``scan_en``, ``scan_in``, ``scan_out``      south  M5     33      x 299.724 to 328.620   release
-``aclk``                                    south  M5     1       x 335.676              --
-``clk``                                     south  M5     1       x 336.684              --
-==========================================  =====  =====  ======  =====================  =======
+==========================================  =====  =====  ======  =====================
+Pins                                        Edge   Layer  Count   Span (um)
+==========================================  =====  =====  ======  =====================
+``s_smp_``                                  west   M4     27      y 186.444 to 188.940
+``m_fft_``                                  west   M4     32      y 139.692 to 142.668
+``s_tone_``                                 west   M4     93      y 57.228 to 139.596
+``m_det_``                                  east   M4     52      y 101.964 to 106.860
+``s_axil_``                                 south  M5     106     x 181.644 to 227.148
+``aresetn``                                 south  M5     1       x 265.452
+``sb_``                                     south  M5     37      x 272.652 to 294.444
+``rst_n``                                   south  M5     1       x 298.860
+``scan_en``, ``scan_in``, ``scan_out``      south  M5     33      x 299.724 to 328.620
+``aclk``                                    south  M5     1       x 335.676
+``clk``                                     south  M5     1       x 336.684
+==========================================  =====  =====  ======  =====================
 
 Pins within a group stand on the 0.096 um track pitch or a multiple of it.
 The clock pins are placed by script and do not move between runs. Every other
-pin is placed within its group's range by the pin placer.
+pin is placed within its group's range by the pin placer of release 1.0, and
+both ECOs keep it there. The abstract of run rel12 is identical to that of run
+rel11.
 
 4 Clocks
 ========
@@ -213,43 +230,46 @@ contains no synchronizer. Let d be the arrival of aclk at its pin less that of
 clk at its pin. A later aclk takes from the setup slack of the paths from aclk
 to clk and from the hold slack of those from clk to aclk, and an earlier one
 from the other two. ``make clock-pair-report`` times the four from the
-hand-off views at SS and FF, and gives the range below (views of run rel11).
+hand-off views at SS and FF, and gives the range below (views of run rel12).
 
 ======  ==========================  ==========================  ================
 Corner  aclk to clk (setup, hold)   clk to aclk (setup, hold)   d allowed (ps)
 ======  ==========================  ==========================  ================
-ss      +298.9 ps, +110.2 ps        +420.0 ps, +31.2 ps         -110.2 to +31.2
+ss      +299.0 ps, +110.2 ps        +419.7 ps, +31.2 ps         -110.2 to +31.2
 ff      +565.9 ps, +37.3 ps         +609.4 ps, +12.0 ps         -37.3 to +12.0
 ======  ==========================  ==========================  ================
 
 The parent must therefore keep d between -37.3 ps and +12.0 ps. In release
 1.0 the upper end was +1.9 ps, set by the path from the AXI4-Lite register
-``cfg_iq_gain1`` into the IQ multiplier. In revision 1.1 the multiplier reads
-the clk copies beside it, and the paths from aclk into clk end at the copies'
-inputs with about 300 ps to spare at SS, so the upper end is now set by the
-hold of the paths from clk into aclk at FF.
+``cfg_iq_gain1`` into the IQ multiplier. Since revision 1.1 the multiplier
+reads the clk copies beside it, and the worst setup path from aclk into clk at
+SS (into ``u_csr.status[1]``) has about 300 ps to spare. The upper end is
+therefore set by the hold of the paths from clk into aclk at FF, the worst of
+which ends at the scan input of ``u_csr.s_axil_rdata[29]``. The lower end is
+set by the hold of the paths from aclk into clk at FF, at
+``u_sample_path.copy_nco_limit[9]``.
 
 4.2 Insertion delay
 -------------------
 
 The insertion delay of each tree, from its pin to the register clock pins, is
 given below. The tree figures come from the clock report of the routed
-block, with the 5% derates and the drivers of the block's constraints. The
-model figures are the nominal range of the model's clock tree arcs at a clock
-transition of 0.
+block of revision 1.2, with the 5% derates and the drivers of the block's
+constraints. The model figures are the nominal range of the model's clock tree
+arcs at a clock transition of 0.
 
 ========================================  ========  ========  ========  ============
 Figure                                    SS (ps)   TT (ps)   FF (ps)   Run
 ========================================  ========  ========  ========  ============
-clk insertion, latest register            326.5     --        215.7     rel11
-clk skew                                  32.0      --        20.2      rel11
-clk port-register spread                  28.0      --        14.8      rel11
-aclk insertion, latest register           336.0     --        209.6     rel11
-aclk skew                                 10.7      --        7.7       rel11
-aclk port-register spread                 10.7      --        7.7       rel11
-clk model insertion, earliest to latest   278.2     221.5     187.0     rel11
+clk insertion, latest register            326.5     --        215.7     rel12
+clk skew                                  32.0      --        20.2      rel12
+clk port-register spread                  28.0      --        14.8      rel12
+aclk insertion, latest register           336.0     --        209.6     rel12
+aclk skew                                 10.7      --        7.7       rel12
+aclk port-register spread                 10.7      --        7.7       rel12
+clk model insertion, earliest to latest   278.2     221.5     187.0     rel12
                                           to 324.9  to 253.5  to 215.5
-aclk model insertion, earliest to latest  309.4     235.6     194.7     rel11
+aclk model insertion, earliest to latest  309.4     235.6     194.7     rel12
                                           to 333.6  to 252.9  to 208.5
 ========================================  ========  ========  ========  ============
 
@@ -272,7 +292,7 @@ least as strongly as BUFx4_ASAP7_75t_R, and every output sees at most 10 fF.
 With the driver taken out and every minimum input delay at 0 from the
 sign-off's reference, no input has a negative hold slack at any corner. The
 smallest is +8.3 ps at FF and +33.2 ps at SS, both from ``aresetn`` into its
-register ``arst`` (run rel11). No input therefore needs the parent to hold
+register ``arst`` (run rel12). No input therefore needs the parent to hold
 it past the block's mean arrival. The reports stand in
 ``build/views-scratch/input_hold_MODE_CORNER.rpt``.
 
@@ -281,7 +301,7 @@ it past the block's mean arrival. The reports stand in
 
 The block has little hold margin of its own. Its worst hold slack at FF, with
 the block timed alone by the sign-off command, is +6.5 ps (run
-rel11). Flat timing of a parent with the block's netlist and SPEF may read
+rel12). Flat timing of a parent with the block's netlist and SPEF may read
 hold inside the block a few picoseconds worse than the block alone, and a
 difference of 4 to 6 ps was seen on another design on this kit. The parent
 must therefore time hold flat at FF with the block's netlist and SPEF. A path
@@ -319,15 +339,16 @@ logic behind it.
 ----------
 
 Full scan uses 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched
-by location after placement. The ECO of revision 1.1 put its 216 new flops
-into the chain of the nearest flop, ahead of it, with the lengths kept within
-one flop. The chains hold 16,083 scan flops in all, and mix clk and aclk
-flops. The lengths are given below (run rel11).
+by location after placement. Each ECO puts its new flops into the chain of the
+nearest flop, ahead of it, with the lengths kept within one flop. Revision 1.1
+added 216 flops and revision 1.2 one (``cut_owed``, in chain 0). The chains
+hold 16,084 scan flops in all, and mix clk and aclk flops. The lengths are
+given below, from the stitching report of run rel12.
 
 =======================  ======  =========
 Chains                   Flops   Inverting
 =======================  ======  =========
-1, 2, 4                  1006    no
+0, 1, 2, 4               1006    no
 all others               1005    yes
 =======================  ======  =========
 
@@ -351,13 +372,13 @@ period on every port, from the mean arrival of the port's clock.
 Both modes hold ``scan_en`` by case analysis, so the models have no arc from
 it. Timed in shift mode as data, it reaches the scan flops after the delays
 below, with the slack of a switch between shift edges under the 2.0 ns budget
-(run rel11).
+(run rel12).
 
 ======  ================  ===============  ==============
 Corner  Delay (ps)        Setup slack      Hold slack
 ======  ================  ===============  ==============
-ss      214.8 to 269.3    7604.2 ps        121.9 ps
-tt      162.0 to 203.0    7695.9 ps        100.0 ps
+ss      214.8 to 269.3    7603.4 ps        121.0 ps
+tt      162.1 to 203.0    7695.3 ps        99.3 ps
 ff      130.9 to 163.3    7748.1 ps        83.6 ps
 ======  ================  ===============  ==============
 
@@ -371,8 +392,8 @@ The block has one supply pair, VDD and VSS, and no power domain. Its pins are
 the vertical M9 straps of its grid (specification, section 11.4), which run
 over the whole core. The parent's grid must connect to them with M9 straps
 that overlap them, and the parent routes no wire over the block below M9,
-because M1 to M8 are blocked. The straps are given below, with x counted from
-the die's west edge.
+because M1 to M8 are blocked. The straps of the abstract of run rel12 are
+given below, with x counted from the die's west edge.
 
 =====  ======  =========  ========  =========================  =====================
 Net    Straps  Width      Pitch     Strap k (k = 0 to 15)      Extent
@@ -387,20 +408,19 @@ by half a pitch (10.8 um) from the core's west edge.
 8.2 IR drop
 -----------
 
-The static drop within the block was 2.75% of the supply on the worst rail,
-VDD (19.3 mV at the SRAM clock buffers at (157.68, 226.53), the north end of
-one channel between the SRAMs), and 1.87% on VSS (13.1 mV), run rel11. The
-sign-off fed each rail ideally over its 16 M9 straps, against the limit of 3%
-of section 11.4 of the specification. The drop in the parent's grid up to the
-straps adds to it, and the block leaves 0.25% of the supply for it. The parent
-must feed the straps along their length, or the block's share must be set
-again at the parent's level.
+The static drop within the block was 2.75% of the supply on VDD
+(19.3 mV at clk_sram_5 (157.68, 226.53)) and 1.87% on VSS (13.1 mV at
+clk_sram_3 (256.824, 226.8)), run rel12. The sign-off fed each rail ideally over its 16 M9
+straps, against the limit of 3% of section 11.4 of the specification. The drop
+in the parent's grid up to the straps adds to it, and only what the worse rail
+leaves below 3% is available for it. The parent must feed the straps along
+their length, or the block's share must be set again at the parent's level.
 
 8.3 Power
 ---------
 
-The block drew 91.5 mW on the testbench's workload at TT (run rel11),
-about 130 mA from VDD at 0.70 V. The figure counts 3 mW for each SRAM,
+The block drew 91.5 mW on the testbench's workload at TT (run rel12),
+about 131 mA from VDD at 0.70 V. The figure counts 3 mW for each SRAM,
 which is an estimate (section 9).
 
 9 SRAM model and estimates
@@ -437,5 +457,5 @@ The views leave out the following.
 * A parasitic corner of its own for SS, TT or FF, since the kit has one set
   of extraction rules.
 * Any power intent file, since the block has one supply and no domain.
-* The routed DEF, which stays in ``build/flow/final/`` and which the view check
+* The routed DEF, which stays in ``build/eco2/final/`` and which the view check
   reads for the pins.

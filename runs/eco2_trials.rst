@@ -105,3 +105,12 @@ netlist against the 1.2 RTL, run eco2-equiv) passed in 93 s:
 
 No partial sign-off ran on this layout. The release run rel12 is its
 sign-off.
+
+4 Sign-off
+==========
+
+Run rel12 rebuilt the same ECO from a clean checkout of commit 48bcc8e and
+signed it off (``runs/signoff_rel12.rst``): frozen 7 of 7 items against the
+revision 1.1 database, 79 cells added, 14 removed, 0 moved or resized and 193
+nets rerouted, every goal met, and SIGNOFF OPEN with drc open on the pending
+row alone.

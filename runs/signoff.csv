@@ -33,3 +33,20 @@ koheru_ptu_1v1,setup_slack_ns,0.017163
 koheru_ptu_1v1,synth_cells,89935
 koheru_ptu_1v1,timed_endpoints,65424
 koheru_ptu_1v1,wire_length_um,633731
+koheru_ptu_1v2,bench_drain_cycles,8192
+koheru_ptu_1v2,bench_sample_beats_per_kcycle,800
+koheru_ptu_1v2,bench_tone_lanes,1
+koheru_ptu_1v2,bench_tone_latency_cycles,33
+koheru_ptu_1v2,cell_area_um2,14862
+koheru_ptu_1v2,core_area_um2,77715.6
+koheru_ptu_1v2,die_area_um2,79197.6
+koheru_ptu_1v2,drain_excess_cycles,0
+koheru_ptu_1v2,excepted_endpoints,0
+koheru_ptu_1v2,exceptions,2
+koheru_ptu_1v2,hold_slack_ns,0.006531
+koheru_ptu_1v2,period_ns,0.83333
+koheru_ptu_1v2,power_mw,91.5484
+koheru_ptu_1v2,setup_slack_ns,0.017165
+koheru_ptu_1v2,synth_cells,89085
+koheru_ptu_1v2,timed_endpoints,65428
+koheru_ptu_1v2,wire_length_um,634936
