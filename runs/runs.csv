@@ -38,7 +38,7 @@ drc-retry,2026-12-21,d6322c4 (the build of run rel11),signoff (drc),,,,,38 (M4.S
 fn-1v2,2026-12-21,7a00774,signoff (lock design bench coverage mutants),,,,,,,,koheru_ptu_1v2 on the revision 1.2 sources: 5 checks pass; bench 12 entries with pulse_sweep; coverage 96.76% lines and 95.64% branches; mutants 27/30 and 20/20 with the three survivors of release 1.0
 eco2-1,2026-12-21,8e8feba,eco_edit (failed),,,,,,,,first layout run of the revision 1.2 ECO: stopped at the scan link buffer eco_scan_link_0 which revision 1.1 already holds
 eco2-2,2026-12-21,02bc64a,final (ECO stages),11.0,0,7.9,0,,,,revision 1.2 ECO on the 1.1 database: 79 cells added and 14 removed; 0 moved or resized; 163 nets rerouted; flow's routed timing equal to revision 1.1; equivalence of the final netlist with the 1.2 RTL passes (eco2-equiv)
-ci-1v2,2026-12-21,48bcc8e,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,13 passed and 0 failed in 1557 s of steps while run rel12 shared the machine; function-1.2 with coverage and mutants 502 s; the clone had no ../shared so the lock items read N/A there
+ci-1v2,2026-12-21,48bcc8e,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,13 passed and 0 failed in 1557 s of steps while run rel12 shared the machine; function-1.2 with coverage and mutants 502 s; the clone had no locked limits beside its folder so the lock items read N/A there
 lock-1v2,2026-12-21,48bcc8e (signoff/ of that commit in /work/main),signoff (lock),,,,,,,,koheru_ptu_1v2 against the locked limits from the repository's own folder: lock 1 of 1 passes
 rel12,2026-12-21,48bcc8e,signoff (whole run),17.2,0,6.5,0,38 (M4.S.2 pending),14862,100521,make signoff of revision 1.2 from a clean checkout in 10350 s under sign-off 1.6d: 1.0 rebuilt and both ECOs applied; SIGNOFF OPEN for koheru_ptu_1v2 with drc open on the pending M4.S.2 row alone; 27 checks and every own check pass; lock N/A in the clone's folder; frozen passes with 79 cells added and 14 removed and 0 moved; 193 nets rerouted
 vcst-rel12,2026-12-21,48bcc8e views of run rel12,views-check-selftest clock-pair-report,,,,,,,,views-check-selftest 7 of 7 bad inputs fail; clock pair d from -37.3 to +12.0 ps at FF and -110.2 to +31.2 ps at SS

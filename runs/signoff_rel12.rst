@@ -81,7 +81,7 @@ The sign-off command ended as below.
             note: the deck ran on 161 of the die's 805 windows; --seed draws others
             note: 76111 markers lie in 13 rules that stock blocks break too, and are not judged
     PASS  goals        9 of 9 items passed, 0 s
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (no locked limits beside the clone's folder, nothing compared)
     figures: ... synth_cells=89085 die_area_um2=79198 core_area_um2=77716 cell_area_um2=14862 power_mw=91.548
     SIGNOFF OPEN koheru_ptu_1v2 (not signed off): 27 passed; open: drc; not applicable: lock, antenna,
             rebuilt, levels, faults, record
