@@ -42,3 +42,4 @@ ci-1v2,2026-12-21,48bcc8e,CI (.ci/run in a fresh clone with an empty HOME),,,,,,
 lock-1v2,2026-12-21,48bcc8e (signoff/ of that commit in /work/main),signoff (lock),,,,,,,,koheru_ptu_1v2 against the locked limits from the repository's own folder: lock 1 of 1 passes
 rel12,2026-12-21,48bcc8e,signoff (whole run),17.2,0,6.5,0,38 (M4.S.2 pending),14862,100521,make signoff of revision 1.2 from a clean checkout in 10350 s under sign-off 1.6d: 1.0 rebuilt and both ECOs applied; SIGNOFF OPEN for koheru_ptu_1v2 with drc open on the pending M4.S.2 row alone; 27 checks and every own check pass; lock N/A in the clone's folder; frozen passes with 79 cells added and 14 removed and 0 moved; 193 nets rerouted
 vcst-rel12,2026-12-21,48bcc8e views of run rel12,views-check-selftest clock-pair-report,,,,,,,,views-check-selftest 7 of 7 bad inputs fail; clock pair d from -37.3 to +12.0 ps at FF and -110.2 to +31.2 ps at SS
+ci-final,2026-12-21,ff4973a,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,13 passed and 0 failed in 1185 s of steps on an otherwise idle machine; function-1.2 with coverage and mutants 431 s; lock items N/A in the clone's folder
