@@ -14,9 +14,10 @@ TOOL_TIMEOUT ?= 3600
 # ----------------------------------------------------------------------------
 
 # SDC-002 is a constraint that could not be applied or named nothing, SDC-006
-# a port without a delay. STA-0xxx "not found" is an SDC object that matches
-# nothing, and "does nothing" an exception left empty by it.
-SYNTH_FATAL  := 'ERROR|Error:|SDC-002|SDC-006'
+# a port without a delay, SEQ-012 a register of the gating exceptions that
+# names nothing. STA-0xxx "not found" is an SDC object that matches nothing,
+# and "does nothing" an exception left empty by it.
+SYNTH_FATAL  := 'ERROR|Error:|SDC-002|SDC-006|SEQ-012'
 LAYOUT_FATAL := '^\[ERROR|^Error|FLOW-FATAL|\[WARNING STA-[0-9]+\].* not found|does nothing'
 
 # ----------------------------------------------------------------------------
@@ -25,11 +26,13 @@ LAYOUT_FATAL := '^\[ERROR|^Error|FLOW-FATAL|\[WARNING STA-[0-9]+\].* not found|d
 
 # $(1) output folder, $(2) sources. The sources are copied first and built
 # from the copy, which the equivalence check reads too, so that an edit made
-# during a run cannot part the netlist from its reference.
+# during a run cannot part the netlist from its reference. The copy's list
+# of files keeps their order for the check.
 define run_synthesis
 	@rm -rf $(1)/stages $(1)/source $(1)/$(TOP).v
 	@mkdir -p $(1)/source
 	@cp --parents $(2) $(1)/source/
+	@echo $(addprefix $(1)/source/,$(2)) > $(1)/source/files
 	@echo "synthesis: $(1)"
 	@start=$$(date +%s); \
 	timeout $(TOOL_TIMEOUT) $(SYNTH_TOOL) tools/synth.tcl $(1) $(addprefix $(1)/source/,$(2)) > $(1)/synth.log 2>&1; status=$$?; \
@@ -37,7 +40,7 @@ define run_synthesis
 	if [ $$status -ne 0 ] || grep -E $(SYNTH_FATAL) $(1)/synth.log; then \
 	    tail -n 20 $(1)/synth.log; rm -f $(1)/$(TOP).v; echo "synthesis failed, see $(1)/synth.log"; exit 1; \
 	fi
-	@grep -E 'FLOW-040' $(1)/synth.log
+	@grep -E 'FLOW-040|SEQ-011' $(1)/synth.log
 endef
 
 # ----------------------------------------------------------------------------
@@ -78,7 +81,7 @@ define run_equivalence
 	@echo "equivalence: $(1) against the RTL"
 	@set -e; mkdir -p $(2); dir=$$(cd $(2) && pwd -P); rm -rf $$dir/in; mkdir -p $$dir/in; \
 	$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port $(SCAN_OUT) \
-	    --threads $(THREADS) -o $$dir/in/ref.v $(addprefix $(BUILD)/synth/source/,$(RTL)) \
+	    --threads $(THREADS) -o $$dir/in/ref.v $$(cat $(BUILD)/synth/source/files) \
 	    > $$dir/ref.log 2>&1 || { tail -n 20 $$dir/ref.log; exit 1; }; \
 	$(PYTHON) flow/remove_ports.py $(1) $$dir/in/net.v $(TOP) $(SCAN_OUT); \
 	cp -r $(BUILD)/synth/stages $$dir/in/stages; \
