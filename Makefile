@@ -18,6 +18,22 @@ ifeq ($(strip $(SLOW_LIBS)),)
 $(error the kit settings in flow/settings/kit.tcl name no Liberty file)
 endif
 
+# Revision 1.3 is a respin from synthesis. Its sources are a copy of the
+# release sources with the three revision patches applied in order, and its
+# stages read the settings of flow/settings/revision_1v3 after the release's.
+RESPIN_BUILD   ?= build/v13
+RESPIN_PATCHES := eco/revision_1v1.patch eco/revision_1v2.patch eco/revision_1v3.patch
+
+ifeq ($(abspath $(BUILD)),$(abspath $(RESPIN_BUILD)))
+export FLOW_REVISION := revision_1v3
+SOURCE_DIR := $(BUILD)/src/
+else
+export FLOW_REVISION :=
+SOURCE_DIR :=
+endif
+REVISION_SETTINGS := $(if $(FLOW_REVISION),$(wildcard flow/settings/$(FLOW_REVISION)/*.tcl))
+SYNTH_SOURCES     := $(addprefix $(SOURCE_DIR),$(RTL))
+
 include tools/tools.mk
 include checks/checks.mk
 include checks/macro_drc.mk
@@ -26,7 +42,7 @@ include flow/eco.mk
 .PHONY: ir-estimate
 .PHONY: all ci synth outline outline-freeze floorplan pdn scan_swap place_global scan_stitch place_detail place ci-flow \
         cts route_global route_detail route final gds picture clock-report clock-report-selftest \
-        equivalence check-floorplan check-floorplan-selftest clean-flow FORCE
+        equivalence equivalence-synth check-floorplan check-floorplan-selftest clean-flow FORCE
 
 all: place
 
@@ -40,10 +56,11 @@ ci:
 
 # Each stage reruns when the content of one of its inputs changes. The stamp
 # file is rewritten only then, so a rebuilt but identical input stops there.
-KIT := flow/settings/kit.tcl flow/common.tcl
+KIT := flow/settings/kit.tcl flow/common.tcl $(REVISION_SETTINGS)
 SDC := flow/sdc/koheru_ptu_func.sdc
 
-SYNTH_INPUTS        := design.json $(RTL) tools/synth.tcl tools/tools.mk flow/settings/kit.tcl $(SDC)
+SYNTH_INPUTS        := $(SOURCE_DIR)design.json $(SYNTH_SOURCES) tools/synth.tcl tools/tools.mk \
+                       flow/settings/kit.tcl $(REVISION_SETTINGS) $(SDC)
 FLOORPLAN_INPUTS    := $(BUILD)/synth/$(TOP).v flow/floorplan.tcl $(KIT) flow/settings/floorplan.tcl \
                        flow/settings/scan.tcl flow/outline.cfg $(SDC)
 PDN_INPUTS          := $(BUILD)/floorplan/$(TOP).odb flow/pdn.tcl $(KIT) flow/settings/floorplan.tcl \
@@ -74,7 +91,7 @@ $(BUILD)/synth/inputs.sha: $(SYNTH_INPUTS) FORCE
 	@$(PYTHON) flow/stamp.py $@ $(SYNTH_INPUTS)
 
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha
-	$(call run_synthesis,$(BUILD)/synth,$(RTL))
+	$(call run_synthesis,$(BUILD)/synth,$(SYNTH_SOURCES))
 	@$(PYTHON) flow/cell_counts.py $@ > $(BUILD)/synth/cell_counts.rpt
 	@tail -n 5 $(BUILD)/synth/cell_counts.rpt
 
@@ -386,6 +403,10 @@ EQUIV_STAGE ?= scan_stitch
 equivalence: $(BUILD)/$(EQUIV_STAGE)/$(TOP).odb $(BUILD)/synth/$(TOP).v
 	$(call run_equivalence,$(BUILD)/$(EQUIV_STAGE)/$(TOP).v,$(BUILD)/equivalence)
 
+# The synthesized netlist alone, before any layout stage
+equivalence-synth: $(BUILD)/synth/$(TOP).v
+	$(call run_equivalence,$<,$(BUILD)/equivalence_synth)
+
 FLOORPLAN_DEF ?= $(BUILD)/scan_stitch/$(TOP).def
 
 # Every stage writes its DEF beside its database.
@@ -421,37 +442,49 @@ register-file-report: $(BUILD)/route_detail/$(TOP).odb
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 release-digest
 
-# Each revision after 1.0 is an ECO on the one before: the release 1.0
+# Revisions 1.1 and 1.2 are ECOs on the revision before them: the release 1.0
 # database is rebuilt, the ECOs are applied in order, and the views, own
-# checks and sign-off of the revision run on the last one's result.
-ECO_MAKE  := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD)
-ECO2_MAKE := $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) BASE_BUILD=$(BUILD)
+# checks and sign-off of the revision run on the last one's result. Revision
+# 1.3 is a respin from synthesis, which keeps the revision 1.2 abstract.
+ECO_MAKE    := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD)
+ECO2_MAKE   := $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) BASE_BUILD=$(BUILD)
+RESPIN_MAKE := $(MAKE) --no-print-directory BUILD=$(RESPIN_BUILD)
 
-signoff: signoff-1.2
+signoff: signoff-1.3
 
-# $(1) make command of the revision's build, $(2) its target prefix in
-# flow/eco.mk, $(3) its build folder, $(4) sign-off configuration, $(5) the
-# configuration's variables
+# $(1) make command of the revision's build, $(2) its final target, $(3) its
+# build folder, $(4) sign-off configuration, $(5) the configuration's
+# variables, $(6) the scan chain report, $(7) the prefix of its RTL list
 define revision_signoff
 	$(1) $(2) gds picture views clock-report register-file-report
 	@status=0; \
-	$(1) own-checks CHAIN_REPORT=$(3)/eco_edit/scan_chains.rpt \
-	    FOUR_STATE_RTL="$$($(1) -s $(2)-rtl-list)" || status=1; \
+	$(1) own-checks CHAIN_REPORT=$(6) FOUR_STATE_RTL="$$($(1) -s $(7)-rtl-list)" || status=1; \
 	$(1) check-floorplan FLOORPLAN_DEF=$(3)/final/$(TOP).def FLOORPLAN_FLAGS=--routed views-check || status=1; \
 	signoff run $(4) $(5) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 endef
 
+signoff-1.3:
+	$(MAKE) --no-print-directory final release-digest
+	$(ECO_MAKE) eco
+	$(ECO2_MAKE) eco2
+	$(call revision_signoff,$(RESPIN_MAKE),final,$(RESPIN_BUILD),signoff/koheru_ptu_1v3.toml,-D respin=$(RESPIN_BUILD) -D base=$(ECO2_BUILD),$(RESPIN_BUILD)/scan_stitch/scan_chains.rpt,respin)
+
 signoff-1.2:
 	$(MAKE) --no-print-directory final gds
 	$(ECO_MAKE) eco gds
-	$(call revision_signoff,$(ECO2_MAKE),eco2,$(ECO2_BUILD),signoff/koheru_ptu_1v2.toml,-D eco=$(ECO2_BUILD) -D base=$(ECO_BUILD))
+	$(call revision_signoff,$(ECO2_MAKE),eco2,$(ECO2_BUILD),signoff/koheru_ptu_1v2.toml,-D eco=$(ECO2_BUILD) -D base=$(ECO_BUILD),$(ECO2_BUILD)/eco_edit/scan_chains.rpt,eco2)
 
 signoff-1.1:
 	$(MAKE) --no-print-directory final gds
-	$(call revision_signoff,$(ECO_MAKE),eco,$(ECO_BUILD),signoff/koheru_ptu_1v1.toml,-D eco=$(ECO_BUILD) -D base=$(BUILD))
+	$(call revision_signoff,$(ECO_MAKE),eco,$(ECO_BUILD),signoff/koheru_ptu_1v1.toml,-D eco=$(ECO_BUILD) -D base=$(BUILD),$(ECO_BUILD)/eco_edit/scan_chains.rpt,eco)
+
+# The rebuilt release 1.0 layout against the digest of its DEF in run rel12
+release-digest: $(BUILD)/final/$(TOP).odb
+	@sed 's|  build/flow/|  $(BUILD)/|' flow/release_1v0_def.sha256 | sha256sum --check - || \
+	    { echo "release-digest: FAIL, the rebuilt release 1.0 DEF differs from run rel12's"; exit 1; }
 
 # Release 1.0 on its own configuration, from the 1.0 build
 signoff-1.0: gds views clock-report register-file-report

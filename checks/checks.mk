@@ -40,6 +40,9 @@ GATE_MODELS    := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram7_2048x39.v
 $(CELL_MODELS): flow/settings/kit.tcl tools/sim.mk
 	$(call write_cell_models,$(SLOW_LIBS),$@)
 
+# The layout sizes clock gates, and the cell models leave them out, so every
+# other gate cell of the netlist takes the testbench's gate model under its
+# own name.
 scan-shift:
 	@rm -rf $(SCAN_SHIFT_DIR) && mkdir -p $(SCAN_SHIFT_DIR)
 	@$(MAKE) $(SUBMAKE_FLAGS) $(CELL_MODELS) > $(SCAN_SHIFT_DIR)/models.log 2>&1 || \
@@ -47,8 +50,11 @@ scan-shift:
 	@test -f $(CHECK_NETLIST) || { echo "CHECK scan-shift FAIL no netlist $(CHECK_NETLIST)"; exit 1; }
 	@$(PYTHON) checks/scan_shift.py map --report $(CHAIN_REPORT) --chains $(SCAN_CHAINS) \
 	    -o $(SCAN_SHIFT_DIR)/chain_map.hex
-	@printf '%s\n' $(abspath $(CELL_MODELS) $(GATE_MODELS) $(CHECK_NETLIST) tests/scan_shift_tb.sv) \
-	    > $(SCAN_SHIFT_DIR)/files.f
+	@grep -o '^ *ICG[A-Za-z0-9]*_ASAP7_75t_[A-Z]* ' $(CHECK_NETLIST) | sort -u | grep -v '^ *ICGx1_ASAP7_75t_R $$' | \
+	    while read cell; do sed "s/ICGx1_ASAP7_75t_R/$$cell/" tb/models/ICGx1_ASAP7_75t_R.v; done \
+	    > $(SCAN_SHIFT_DIR)/clock_gates.v
+	@printf '%s\n' $(abspath $(CELL_MODELS) $(GATE_MODELS) $(SCAN_SHIFT_DIR)/clock_gates.v $(CHECK_NETLIST) \
+	    tests/scan_shift_tb.sv) > $(SCAN_SHIFT_DIR)/files.f
 	$(call run_simulation,$(SCAN_SHIFT_DIR)/files.f,scan_shift_tb,+chain_map=$(abspath $(SCAN_SHIFT_DIR))/chain_map.hex,$(SCAN_SHIFT_DIR))
 	@$(PYTHON) checks/scan_shift.py verdict --log $(SCAN_SHIFT_DIR)/sim.log --status $(SCAN_SHIFT_DIR)/sim.status \
 	    --chains $(SCAN_CHAINS) --label $(CHECK_NETLIST) --seconds $$(cat $(SCAN_SHIFT_DIR)/sim.time)

@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow late_common.tcl]
-source $flow_dir/settings/cts.tcl
-source $flow_dir/settings/route.tcl
+source_settings cts
+source_settings route
 
 # The stage to read, the report to write and, for a test, a file of limits
 # that replaces those of the clock tree settings.

@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] late_common.tcl]
-source $flow_dir/settings/place.tcl
-source $flow_dir/settings/cts.tcl
+source_settings place
+source_settings cts
 
 read_stage_corners place_detail
 read_sdc $sdc_func
@@ -69,6 +69,27 @@ proc pin_name {iterm} {
 
 proc is_gate {inst} { string match ICG* [[$inst getMaster] getName] }
 
+proc sink_centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [centre [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    fail "clock net [$net getName] has no driver"
+}
+
+# A net of the tree that a buffer drives, as opposed to a gate's output
+proc buffered {net} { string match BUF* [[[net_driver $net] getMaster] getName] }
+
 proc gate_output {inst} { $inst findITerm GCLK }
 
 # ----------------------------------------------------------------------------
@@ -97,17 +118,145 @@ proc port_loads {port} {
     return [list $net $loads]
 }
 
-lassign [port_loads clk] clk_net clk_loads
-lassign [port_loads aclk] aclk_net aclk_loads
-if {[llength [dict get $aclk_loads gates]] || [llength [dict get $aclk_loads macros]]} {
-    fail "aclk is expected to reach registers only"
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+proc gated_pins {inst} {
+    set pins {}
+    set net [[gate_output $inst] getNet]
+    if {$net eq "NULL"} { return {} }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend pins $iterm }
+    }
+    return $pins
 }
 
+# Cuts a list of clock pins in two along the longer side of their extent,
+# until each part holds at most size pins within the diameter.
+proc split_by_place {pins size diameter} {
+    set points [lmap iterm $pins { concat [centre [$iterm getInst]] [list $iterm] }]
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= $size && $width + $height <= [microns $diameter]} { return [list $pins] }
+    set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set parts [expr {max(2, ([llength $pins] + $size - 1) / $size)}]
+    set half [expr {max(1, min([llength $pins] - 1, ($parts / 2) * [llength $pins] / $parts))}]
+    set first  [lmap point [lrange $points 0 [expr {$half - 1}]] { lindex $point 2 }]
+    set second [lmap point [lrange $points $half end] { lindex $point 2 }]
+    return [concat [split_by_place $first $size $diameter] [split_by_place $second $size $diameter]]
+}
+
+# Every gate that synthesis inferred, in the port trees or behind a subtree
+# gate, is a leaf driver. The registers of one enable are cut into clusters by
+# place, and each cluster gets a gate of its own, a copy of the first with the
+# same enable, test enable and clock, beside the cluster's centre.
+set cloned 0
+set gate_members {}
+if {$leaf_gate_sinks > 0} {
+    set by_enable {}
+    foreach inst [$block getInsts] {
+        if {![is_gate $inst] || [string match $wrapper_gate_pattern [$inst getName]]} continue
+        set key [lmap pin {CLK ENA SE} { [[$inst findITerm $pin] getNet] getName }]
+        dict lappend by_enable $key $inst
+    }
+    set before 0
+    dict for {key members} $by_enable {
+        incr before [llength $members]
+        set sinks {}
+        foreach inst $members { lappend sinks {*}[gated_pins $inst] }
+        set parts [split_by_place $sinks $leaf_gate_sinks $leaf_gate_diameter]
+        set first [lindex $members 0]
+        for {set index 0} {$index < [llength $parts]} {incr index} {
+            set part [lindex $parts $index]
+            if {$index < [llength $members]} {
+                set inst [lindex $members $index]
+                set net  [[gate_output $inst] getNet]
+            } else {
+                set inst [odb::dbInst_create $block [$first getMaster] "[$first getName]_leaf$index"]
+                foreach pin {CLK ENA SE} {
+                    set shared [[$first findITerm $pin] getNet]
+                    set held [$shared isDoNotTouch]
+                    $shared setDoNotTouch 0
+                    [$inst findITerm $pin] connect $shared
+                    $shared setDoNotTouch $held
+                }
+                set net [odb::dbNet_create $block "[$first getName]_leaf${index}_net"]
+                $net setSigType CLOCK
+                [gate_output $inst] connect $net
+                incr cloned
+            }
+            foreach iterm $part {
+                if {[$iterm getNet] ne $net} {
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+            }
+            lassign [sink_centre $part] x y
+            $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            dict set gate_members [$inst getName] $part
+        }
+        foreach inst [lrange $members [llength $parts] end] {
+            set net [[gate_output $inst] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} { odb::dbNet_destroy $net }
+        }
+    }
+    puts "clock: $before inferred gates made [dict size $gate_members] leaf gates, $cloned of them copies,\
+        at most $leaf_gate_sinks registers within $leaf_gate_diameter um each"
+}
+
+lassign [port_loads clk] clk_net clk_loads
+lassign [port_loads aclk] aclk_net aclk_loads
+if {[llength [dict get $aclk_loads macros]]} { fail "aclk is expected to reach no SRAM" }
+
+# A gate in front of an SRAM clock pin is the SRAM's, and takes a strong cell.
+# The leaf gates of the port trees are sinks of their regions, and the
+# wrapper's other gates drive subtrees.
+set sram_gates {}
+set leaf_gates [dict create clk {} aclk {}]
+set subtree_gates {}
+foreach clock {clk aclk} {
+    foreach inst [dict get [set ${clock}_loads] gates] {
+        set loads [gated_pins $inst]
+        if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+            lappend sram_gates $inst
+            set master [$db findMaster $sram_gate_cell]
+            if {$master eq "NULL"} { fail "no clock gate cell $sram_gate_cell" }
+            $inst swapMaster $master
+        } elseif {[dict exists $gate_members [$inst getName]]} {
+            dict lappend leaf_gates $clock $inst
+        } elseif {$clock eq "clk"} {
+            lappend subtree_gates $inst
+        } else {
+            fail "aclk reaches the gate [$inst getName], which is no leaf gate"
+        }
+    }
+}
+dict set clk_loads gates $subtree_gates
+
 # The SRAM clock pins are left off the tree and hung on leaf nets near their
-# pair once it is built, so that they are clocked with their wrappers.
+# pair once it is built, so that they are clocked with their wrappers. An
+# SRAM's gate stands beside its clock pin and is hung on the tree in its place.
 set macro_pins [dict get $clk_loads macros]
-foreach iterm $macro_pins { $iterm disconnect }
-puts "clock: [llength $macro_pins] SRAM clock pins held back"
+set sram_entry {}
+foreach iterm $macro_pins {
+    $iterm disconnect
+    dict set sram_entry [pin_name $iterm] $iterm
+}
+foreach inst $sram_gates {
+    set iterm [lindex [gated_pins $inst] 0]
+    lappend macro_pins $iterm
+    dict set sram_entry [pin_name $iterm] [$inst findITerm CLK]
+    [$inst findITerm CLK] disconnect
+    set box [$iterm getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax] - [[$inst getMaster] getWidth]) / 2}] \
+        [expr {([$box yMin] + [$box yMax] - [[$inst getMaster] getHeight]) / 2}]
+}
+puts "clock: [llength $macro_pins] SRAM clock pins held back, [llength $sram_gates] of them behind a gate"
 
 # ----------------------------------------------------------------------------
 # Regions
@@ -166,17 +315,6 @@ proc region_of {x y} {
     return $best
 }
 
-proc sink_centre {iterms} {
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-        lassign [centre [$iterm getInst]] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
-
 # Each region holds its kind (plain or gated), the clock pins of its
 # registers and its clock gates. Small regions join the nearest other one.
 set regions {}
@@ -184,9 +322,26 @@ set plain   {}
 foreach iterm [dict get $clk_loads registers] {
     dict lappend plain [region_of {*}[centre [$iterm getInst]]] $iterm
 }
+foreach inst [dict get $leaf_gates clk] {
+    dict lappend plain [region_of {*}[centre $inst]] [$inst findITerm CLK]
+}
+
+# The arrival of a region is measured at its registers, through any leaf gate.
+proc measured_pins {pins} {
+    set measured {}
+    foreach iterm $pins {
+        set inst [$iterm getInst]
+        if {[is_gate $inst]} {
+            lappend measured {*}[dict get $::gate_members [$inst getName]]
+        } else {
+            lappend measured $iterm
+        }
+    }
+    return $measured
+}
 foreach name [dict keys $plain] {
     set sinks [dict get $plain $name]
-    if {[llength $sinks] >= $region_min_sinks || [dict size $plain] == 1} continue
+    if {[llength [measured_pins $sinks]] >= $region_min_sinks || [dict size $plain] == 1} continue
     dict unset plain $name
     lassign [sink_centre $sinks] x y
     set nearest ""
@@ -203,7 +358,7 @@ foreach name [dict keys $plain] {
     puts "clock: region $name ([llength $sinks] registers) joins $nearest"
 }
 dict for {name sinks} $plain {
-    dict set regions $name [dict create kind plain sinks $sinks gates {}]
+    dict set regions $name [dict create kind plain sinks $sinks gates {} measured [measured_pins $sinks]]
 }
 
 # A gate far from its registers is moved to their centre, so that its tree
@@ -234,6 +389,7 @@ foreach inst [dict get $clk_loads gates] {
     }
     if {![dict exists $regions $name]} { dict set regions $name [dict create kind gated sinks {} gates {}] }
     dict set regions $name sinks [concat [dict get $regions $name sinks] $gated]
+    dict set regions $name measured [dict get $regions $name sinks]
     dict set regions $name gates [concat [dict get $regions $name gates] [list $inst]]
 }
 
@@ -299,7 +455,7 @@ dict for {name region} $regions {
     set head [build_branch clk_branch_$name [dict get $arm_x $side] $trunk_y $tap]
     dict lappend branches $side [list $x $head]
     if {[dict get $region kind] eq "plain" || [llength [dict get $region gates]] == 1} {
-        dict set units $name [dict create clock clk head $head sinks [dict get $region sinks]]
+        dict set units $name [dict create clock clk head $head sinks [dict get $region measured]]
     } else {
         foreach gate [dict get $region gates] {
             set gated {}
@@ -333,10 +489,12 @@ drive $root [list [build_branch clk_feed $x $y $centre]] clk_root
 puts "clock: clk trunk with [dict size $regions] regions, [dict size $units] balanced branches"
 
 # aclk reaches its registers by a branch of its own.
-set aclk_sinks [dict get $aclk_loads registers]
+set aclk_sinks [concat [dict get $aclk_loads registers] \
+    [lmap inst [dict get $leaf_gates aclk] { $inst findITerm CLK }]]
 lassign [sink_centre $aclk_sinks] x y
 set aclk_tap [new_buffer $clock_tap_cell aclk_tap_csr $x $y]
 drive $aclk_tap $aclk_sinks aclk_tap_csr
+set aclk_sinks [measured_pins $aclk_sinks]
 lassign [port_centre aclk] aclk_x aclk_y
 set aclk_root [new_buffer $clock_root_cell aclk_root $aclk_x [expr {[$core yMin] + [microns 1.0]}]]
 lassign [centre $aclk_root] x y
@@ -386,6 +544,7 @@ foreach entry $lifted {
     foreach inst $members { $group addInst $inst }
 }
 set_propagated_clock [all_clocks]
+
 legalize $report_dir
 
 # ----------------------------------------------------------------------------
@@ -400,13 +559,6 @@ proc unit_mean {unit scene} {
     }
     if {![llength $values]} { fail "no clock arrival at the registers of [pin_name [dict get $unit head]]" }
     return [mean_of $values]
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    fail "clock net [$net getName] has no driver"
 }
 
 # A pad goes in front of a branch, beside its first cell, so that the long
@@ -508,7 +660,9 @@ proc find_iterm {pin} {
 proc leaf_nets {latencies} {
     set nets {}
     foreach {pin latency} $latencies {
-        dict lappend nets [[[find_iterm $pin] getNet] getName] $latency
+        set net [[find_iterm $pin] getNet]
+        if {![buffered $net]} continue
+        dict lappend nets [$net getName] $latency
     }
     return [dict map {net values} $nets { mean_of $values }]
 }
@@ -525,6 +679,7 @@ set moved 0
 dict for {pin latency} $port_latencies {
     if {abs($latency - $clk_mean) <= $port_group_spread / 2} continue
     set iterm [find_iterm $pin]
+    if {![buffered [$iterm getNet]]} continue
     lassign [centre [$iterm getInst]] x y
     set best ""
     set best_gap [expr {abs($latency - $clk_mean)}]
@@ -553,9 +708,11 @@ puts [format "clock: %d port registers of clk, %.1f to %.1f ps against a mean of
 
 # Each SRAM clock pin gets a strong leaf buffer of its own beside the pin, on
 # the net that feeds the nearest leaf of its channel. The pin loads 25 fF, and
-# two of them on one leaf net made that leaf 30 ps late.
+# two of them on one leaf net made that leaf 30 ps late. An SRAM's gate is
+# its leaf driver and takes the buffer's place.
 set leaves [leaf_nets [clock_latencies clk ss]]
 set index 0
+set sram_mover {}
 foreach iterm $macro_pins {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -572,10 +729,17 @@ foreach iterm $macro_pins {
         }
     }
     if {$best eq ""} { fail "no leaf net near [[$iterm getInst] getName]" }
-    set leaf   [net_driver [$block findNet $best]]
-    set buffer [new_buffer $clock_sram_cell clk_sram_[incr index] $x $y]
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-    drive $buffer [list $iterm] clk_sram_$index
+    set leaf  [net_driver [$block findNet $best]]
+    set entry [dict get $sram_entry [pin_name $iterm]]
+    if {[is_gate [$entry getInst]]} {
+        $entry connect [[$leaf findITerm A] getNet]
+        dict set sram_mover [pin_name $iterm] $entry
+    } else {
+        set buffer [new_buffer $clock_sram_cell clk_sram_[incr index] $x $y]
+        [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+        drive $buffer [list $entry] clk_sram_$index
+        dict set sram_mover [pin_name $iterm] [$buffer findITerm A]
+    }
     puts [format "clock: %s from the feed of %s, %.1f um away" [[$iterm getInst] getName] [$leaf getName] \
         [ord::dbu_to_microns $distance]]
 }
@@ -603,11 +767,11 @@ for {set round 0} {$round <= $sram_climb_limit} {incr round} {
         set latency [pin_latency [pin_name $iterm] clk ss]
         set target  [expr {[wrapper_mean $iterm $latencies] - $sram_clock_lead}]
         if {$round == $sram_climb_limit || $latency <= $target + $balance_tolerance} continue
-        set buffer [net_driver [$iterm getNet]]
-        set feed   [net_driver [[$buffer findITerm A] getNet]]
+        set mover [dict get $sram_mover [pin_name $iterm]]
+        set feed  [net_driver [$mover getNet]]
         if {![string match BUF* [[$feed getMaster] getName]]} continue
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [[$feed findITerm A] getNet]
+        $mover disconnect
+        $mover connect [[$feed findITerm A] getNet]
         incr climbed
     }
     if {!$climbed} break
@@ -619,7 +783,7 @@ set padded 0
 foreach iterm $macro_pins {
     set latency [pin_latency [pin_name $iterm] clk ss]
     set count [expr {round(([wrapper_mean $iterm $latencies] - $sram_clock_lead - $latency) / $pad_delay_estimate)}]
-    set head [[net_driver [$iterm getNet]] findITerm A]
+    set head [dict get $sram_mover [pin_name $iterm]]
     for {set pad 0} {$pad < $count} {incr pad} { set head [insert_pad clk $head] }
     incr padded [expr {max(0, $count)}]
 }

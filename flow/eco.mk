@@ -36,6 +36,36 @@ ECO_DIFF_1V2 := --changed $(addprefix --lib ,$(ECO_LIBS)) --sat "$(ECO_SAT)" --t
                 --report $(ECO2_BUILD)/edits/eco_diff.rpt
 
 # ----------------------------------------------------------------------------
+# Sources of one revision
+# ----------------------------------------------------------------------------
+
+# $(1) target prefix, $(2) build folder, $(3) patches in order, $(4) revision.
+# The copy's design description names the copied files, so that the
+# sign-off and the testbench read the revision from the repository root.
+define revision_source
+
+.PHONY: $(1)-src $(1)-rtl-list
+
+$(2)/src/inputs.sha: $(3) FORCE
+	@mkdir -p $(2)/src
+	@$$(PYTHON) flow/stamp.py $$@ $(3) $$(foreach dir,$$(ECO_COPY),$$(shell git ls-files $$(dir) 2>/dev/null || find $$(dir) -type f))
+
+$(2)/src/design.json: $(2)/src/inputs.sha
+	@rm -rf $$(addprefix $(2)/src/,rtl model tb tests design.json)
+	@cp -r --parents $$(ECO_COPY) $(2)/src/
+	@ln -sfn $$(abspath tests/cases) $(2)/src/tests/cases
+	@for patch in $(3); do \
+	    patch -s -p1 -d $(2)/src < $$$$patch || { echo "eco: $$$$patch does not apply"; exit 1; }; done
+	@$$(PYTHON) flow/eco_design.py $(2)/src
+	@echo "eco: sources of revision $(4) in $(2)/src"
+
+$(1)-src: $(2)/src/design.json
+
+$$(addprefix $(2)/src/,$$(RTL_1V0)): $(2)/src/design.json ;
+
+endef
+
+# ----------------------------------------------------------------------------
 # Rules of one revision
 # ----------------------------------------------------------------------------
 
@@ -43,24 +73,9 @@ ECO_DIFF_1V2 := --changed $(addprefix --lib ,$(ECO_LIBS)) --sat "$(ECO_SAT)" --t
 # starts from, $(4) patches in order, $(5) comparison options, $(6) revision
 define eco_rules
 
-.PHONY: $(1)-src $(1)-synth $(1)-edits $(1) $(1)-rtl-list
+$$(eval $$(call revision_source,$(1),$(2),$(4),$(6)))
 
-# The copy's design description names the copied files, so that the
-# sign-off and the testbench read the revision from the repository root.
-$(2)/src/inputs.sha: $(4) FORCE
-	@mkdir -p $(2)/src
-	@$$(PYTHON) flow/stamp.py $$@ $(4) $$(foreach dir,$$(ECO_COPY),$$(shell git ls-files $$(dir) 2>/dev/null || find $$(dir) -type f))
-
-$(2)/src/design.json: $(2)/src/inputs.sha
-	@rm -rf $$(addprefix $(2)/src/,rtl model tb tests design.json)
-	@cp -r --parents $$(ECO_COPY) $(2)/src/
-	@ln -sfn $$(abspath tests/cases) $(2)/src/tests/cases
-	@for patch in $(4); do \
-	    patch -s -p1 -d $(2)/src < $$$$patch || { echo "eco: $$$$patch does not apply"; exit 1; }; done
-	@$$(PYTHON) flow/eco_design.py $(2)/src
-	@echo "eco: sources of revision $(6) in $(2)/src"
-
-$(1)-src: $(2)/src/design.json
+.PHONY: $(1)-synth $(1)-edits $(1)
 
 $(2)/synth/$$(TOP).v: $(2)/src/design.json tools/synth.tcl tools/tools.mk flow/settings/kit.tcl $$(SDC)
 	$$(call run_synthesis,$(2)/synth,$$(addprefix $(2)/src/,$$(RTL_1V0)))
@@ -138,6 +153,7 @@ endef
 
 $(eval $(call eco_rules,eco,$(ECO_BUILD),$(BASE_BUILD),$(ECO_PATCH),$(ECO_DIFF_1V1),1.1))
 $(eval $(call eco_rules,eco2,$(ECO2_BUILD),$(ECO_BUILD),$(ECO_PATCH) $(ECO2_PATCH),$(ECO_DIFF_1V2),1.2))
+$(eval $(call revision_source,respin,$(RESPIN_BUILD),$(RESPIN_PATCHES),1.3))
 
 # ----------------------------------------------------------------------------
 # Patches

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] late_common.tcl]
-source $flow_dir/settings/route.tcl
+source_settings route
 
 set final_dir $build_dir/final
 foreach suffix {odb def v power.v} { file delete $final_dir/$design_top.$suffix }

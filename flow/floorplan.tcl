@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/floorplan.tcl
-source $flow_dir/settings/scan.tcl
+source_settings floorplan
+source_settings scan
 
 set netlist $build_dir/synth/$design_top.v
 if {![file exists $netlist]} { fail "missing netlist $netlist" }

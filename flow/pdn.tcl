@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/floorplan.tcl
-source $flow_dir/settings/pdn.tcl
+source_settings floorplan
+source_settings pdn
 
 read_stage floorplan
 set block [ord::get_db_block]

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/place.tcl
+source_settings place
 
 read_stage scan_swap
 read_sdc $sdc_func

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] late_common.tcl]
-source $flow_dir/settings/place.tcl
+source_settings place
 source $flow_dir/report_register_file.tcl
 
 # Only the slow corner is loaded, with the routed parasitics and propagated

@@ -3,9 +3,9 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] late_common.tcl]
-source $flow_dir/settings/place.tcl
-source $flow_dir/settings/cts.tcl
-source $flow_dir/settings/route.tcl
+source_settings place
+source_settings cts
+source_settings route
 
 set floor $droute_setup_floor
 if {[info exists ::env(DROUTE_SETUP_FLOOR)] && $::env(DROUTE_SETUP_FLOOR) ne ""} {

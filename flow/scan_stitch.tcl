@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/scan.tcl
+source_settings scan
 
 read_stage place_global
 set db         [ord::get_db]

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/scan.tcl
+source_settings scan
 
 read_stage pdn
 set db    [ord::get_db]
@@ -57,6 +57,46 @@ if {[llength $refused]} {
     fail "[llength $refused] sequential cells have no scan twin"
 }
 puts "scan_swap: $swapped flops replaced by scan flops"
+
+# ----------------------------------------------------------------------------
+# Clock gate test enables
+# ----------------------------------------------------------------------------
+
+# Gates that synthesis infers come with their test enable tied off. Each is
+# moved to scan_en, so that shift clocks every flop, and a tie cell left
+# without loads goes with its net.
+proc tie_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+set joined 0
+set ties_removed 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net eq $scan_enable} continue
+    if {$net ne "NULL" && [tie_driver $net] eq ""} {
+        fail "clock gate [$inst getName] has its test enable on [$net getName], neither scan_en nor a tie"
+    }
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr joined
+    if {$net eq "NULL"} continue
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads == 0} {
+        odb::dbInst_destroy [tie_driver $net]
+        odb::dbNet_destroy $net
+        incr ties_removed
+    }
+}
+puts "scan_swap: $joined clock gate test enables moved to $scan_enable_port, $ties_removed tie cells removed"
 
 # ----------------------------------------------------------------------------
 # Checks and results

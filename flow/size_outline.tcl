@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
-source $flow_dir/settings/floorplan.tcl
+source_settings floorplan
 
 # Scan, the clock tree and hold buffers add 25 to 40% to the synthesized cell
 # area, so the core is sized for 1.3 times that area until a routed area is

@@ -33,6 +33,19 @@ set region_min_sinks      24
 set gate_move_distance    20.0
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Gates that synthesis infers are cut into leaf clusters of at most this many
+# registers within the diameter in um; 0 leaves every gate as the netlist has
+# it. Gates of the wrapper keep their own trees, and an SRAM's gate takes the
+# strong cell.
+set leaf_gate_sinks       0
+set leaf_gate_diameter    30.0
+set wrapper_gate_pattern  *.u_icg
+set sram_gate_cell        ICGx4_ASAP7_75t_SL
+
+# ----------------------------------------------------------------------------
 # Local trees and balance
 # ----------------------------------------------------------------------------
 

@@ -48,3 +48,25 @@ set dont_use_cells        {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASRHQN* DFF
 
 set sdc_func              $flow_dir/sdc/koheru_ptu_func.sdc
 set sdc_shift             $flow_dir/sdc/koheru_ptu_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Revision settings
+# ----------------------------------------------------------------------------
+
+# A respin names its own folder of settings in FLOW_REVISION. Each stage reads
+# the release's file and then the respin's file of the same name, which holds
+# only what the respin changes.
+set revision_dir          [expr {[info exists ::env(FLOW_REVISION)] && $::env(FLOW_REVISION) ne "" ? \
+                                 "$flow_dir/settings/$::env(FLOW_REVISION)" : ""}]
+if {$revision_dir ne "" && ![file isdirectory $revision_dir]} {
+    error "FLOW_REVISION names no settings folder: $revision_dir"
+}
+
+proc source_settings {name} {
+    uplevel #0 [list source $::flow_dir/settings/$name.tcl]
+    if {$::revision_dir ne "" && [file exists $::revision_dir/$name.tcl]} {
+        uplevel #0 [list source $::revision_dir/$name.tcl]
+    }
+}
+
+if {$revision_dir ne "" && [file exists $revision_dir/kit.tcl]} { source $revision_dir/kit.tcl }
