@@ -1,0 +1,416 @@
+.. ----------------------------------------------------------------------------
+.. revisions.rst -- Koheru-PTU closure, ECOs and revision hand-offs
+.. ----------------------------------------------------------------------------
+
+====================
+Koheru-PTU revisions
+====================
+
+1 Design
+========
+
+Release 1.0 was built from synthesis to GDS on the RTL frozen at commit
+c5ef9fd and the changes of closure. Each later revision is an ECO on the
+routed database of the one before. Its RTL change is a patch in ``eco/`` (RTL,
+model, testbench and model tests) that is applied to a copy of the release
+sources, while the release 1.0 RTL and flow scripts stay as they are. The
+ECO stages are scripts of their own.
+
+Revision 1.1 defined when a configuration write takes effect. Revision 1.2
+changes how the next packet's start ends the loop of the packet before it.
+Each revision rests on one whole sign-off run from a clean checkout, and only
+the sign-off command's verdict SIGNOFF PASS means signed off. Section 6 lists
+the open items and known weaknesses.
+
+2 Builds and checks
+===================
+
+2.1 Continuous integration
+--------------------------
+
+``make ci`` runs the model tests and the tests of the ECO's netlist
+comparison, the function checks of release 1.0 (lock, design and bench), the
+revision 1.1 sources (``make eco-src``), their model tests and function checks
+(lock, design and bench), the revision 1.2 sources (``make eco2-src``), their
+model tests and function checks (lock, design, bench, coverage and mutants),
+the flow through scan stitching, the equivalence proof of that netlist against
+the RTL, the floorplan and scan checks with their self-tests, the project's
+own checks, and the early sign-off run on the stitched DEF, and ends with a
+line ``N passed, N failed``. The coverage and mutants of release 1.0 and
+revision 1.1 ran in their sign-off runs, and their RTL and testbenches no
+longer change.
+
+2.2 Sign-off build
+------------------
+
+``make signoff-1.2`` builds revision 1.2 from a clean checkout, and ``make
+signoff`` ran it in run rel12. It rebuilds the release 1.0 database from
+synthesis to GDS, applies the revision 1.1 patch to a copy of the sources in
+``build/eco/src`` and runs that ECO on the 1.0 database (``make eco
+BUILD=build/eco``), then applies both patches to a copy in
+``build/eco2/src``, synthesizes it, compares it with the 1.1 netlist and runs
+the revision 1.2 ECO on the 1.1 database (``make eco2 BUILD=build/eco2``). It
+builds the GDS, the picture and the hand-off views
+from the 1.2 final database, runs the clock and register-file reports, the
+project's own checks, the floorplan check and views-check on that layout, and
+the whole sign-off of ``signoff/koheru_ptu_1v2.toml``
+(``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``). ``make
+signoff-1.1`` and ``make signoff-1.0`` run the configurations of revision 1.1
+and release 1.0 on their own builds.
+
+3 Release 1.0
+=============
+
+3.1 RTL freeze and closure
+--------------------------
+
+The RTL was frozen at commit c5ef9fd, and the outline was sized then from the
+routed area (specification, section 10.1). Closure changed the RTL and the flow
+after the freeze. None of the changes was metal-only, and the flow rebuilds the
+block from synthesis to GDS in about ten minutes, so each change passed through
+the whole flow rather than an ECO on the routed database. The routed block was
+left with no router violation and no timing miss, so no ECO stage was needed.
+
+The closure changes are listed below.
+
+=========  ======================================================================
+Commit     Change and reason
+=========  ======================================================================
+9519a50    Every switching port buffered and scan enable leaves of 16 loads
+           (so-freeze failed on 99 unbuffered ports and 35 scan enable slews).
+5a717fe    Port buffers and port nets held from repair, which had removed the
+           buffer of ``s_tone_tdata[12]`` (run so4-partial).
+c951c20    RTL: a tracked symbol whose 64th pilot came before an order error is
+           kept and gives its update, and UPDATE_DELAY 0 is stored as 1 (runs
+           corner_fit and update_delay0 failed before).
+5ab364e    Scan enable tree held from repair, which had rebuffered it to 0.48 ns
+           slews. Unloaded SRAM outputs stubbed on M4 (M4.W.5).
+55ed9be    Scan enable trunk at fanout 8 (run closing-1 failed slew on two trunk
+           pins at 0.322 ns).
+0090353    M6 supply pair along the north edge of the SRAM row (run closing
+           failed ir at 3.0011%).
+=========  ======================================================================
+
+3.2 Hand-off
+------------
+
+Release 1.0 is commit 5f0dfa8, tagged ``v1.0``. It rests on run release, one
+``make signoff`` from a clean checkout of that commit with an empty build
+folder (8,020 s, ``runs/signoff_release.rst``), whose verdict was SIGNOFF OPEN.
+27 checks passed, and ``drc`` was open on the one row of ``signoff/pending``.
+Only SIGNOFF PASS is signed off, so release 1.0 is a hand-off with one open
+item and not a signed-off block. The sign-off command's release bars
+(``signoff run --release``) allow nothing open and were not run.
+
+The release holds the items below, from run release. The *Koheru-PTU
+integration* notes give the figures of the latest revision.
+
+=================================  ================================================================
+Item                               State in run release
+=================================  ================================================================
+timing, setup and hold             every corner and mode met, worst +9.4 ps setup (SS), +6.5 ps
+                                   hold (FF)
+clocks, port budgets, exceptions   pass
+electrical, placement, routing     pass, no router violation
+IR drop and power                  2.75% (VDD), 1.87% (VSS), 91.2 mW at TT
+LVS, grid, equivalence, rtl        pass
+testbench and gate simulation      pass, the final routed netlist included (exit3)
+coverage and mutants               96.7% lines, 95.2% branches, 27/30 and 20/20
+goals                              latency 33 cycles, die 79,197.6 um2, drain and input rate met
+own checks and views-check         every one passes, views-check 37 of 37
+drc                                **open**, M4.S.2 between shapes of the kit's SRAM abstract
+                                   (``signoff/pending``, a fault of the check), ``make macro-drc``
+                                   stands in and passes
+=================================  ================================================================
+
+What stays open in release 1.0 is the following.
+
+* The pending ``drc`` row above.
+* The known limits of section 12 of the specification: the resampler's EVM
+  floor, the NCO limit at -40 ppm, register-file bit 15, the IQ coefficient
+  change on an undefined sample pair, and the preset window of SFO_RATIO and
+  NCO_LIMIT, the last two resolved in revision 1.1. The limit of
+  UPDATE_DELAY 0 is resolved.
+
+4 Revision 1.1
+==============
+
+4.1 ECO on release 1.0
+----------------------
+
+Revision 1.1 was made after the freeze as an ECO on the routed database of
+release 1.0. The change is the patch ``eco/revision_1v1.patch``, which ``make
+eco-src`` applies to a copy. The ECO stages are described below.
+
+* ``flow/eco_diff.py`` compares the netlist of release 1.0 with the synthesis
+  of the patched RTL. It copies the fan-in cones of the 216 added registers
+  (184 clk copies and 32 aclk flops of the IQ commit), and moves the loads of
+  each AXI4-Lite register in the IQ corrector and the loop to its copy, found
+  by the registers that each load reaches in the new netlist. An inverter that
+  served both sides is cloned, and inverters already on a register's output
+  serve the new cones.
+* ``flow/eco_edit.tcl`` reads the 1.0 final database, takes the fill out,
+  adds the cells and connections, sweeps dead gates, places the new cells with
+  every cell of release 1.0 fixed, joins each new flop to the nearest leaf net
+  of its clock and of the scan enable tree, stitches the new flops into the
+  nearest chains with the chain lengths kept within one flop, repairs only the
+  nets that the change touched, lays the fill again where no new cell stands,
+  and reroutes globally the nets whose pins changed.
+* ``flow/eco_route.tcl`` routes those nets in detail, and ``flow/finish.tcl``
+  fills the gaps and writes the final database, DEF and netlists.
+
+The ECO's sign-off configuration includes the locked limits unchanged, names
+the patched synthesis as ``files.synth``, holds a ``[frozen]`` table against
+the 1.0 final DEF (ports, pins, pin order, outline, placement and clock tree
+kept, with the new copy and commit registers listed as new clock sinks) and
+goals of its own on cells added, removed, resized and moved and on nets
+rerouted. The runs that decided the ECO's scripts are in
+``runs/eco_trials.rst``.
+
+4.2 Hand-off
+------------
+
+Revision 1.1 is commit 5ea3dcd, tagged ``v1.1``. It rests on run rel11, one
+``make signoff`` from a clean checkout of that commit with an empty build
+folder (8,002 s, ``runs/signoff_rel11.rst``), whose verdict for the
+configuration ``koheru_ptu_1v1`` was SIGNOFF OPEN. 28 checks passed, and
+``drc`` was open on the configuration's row of ``signoff/pending``. Only
+SIGNOFF PASS is signed off, so revision 1.1 is a hand-off with one open item
+and not a signed-off block. The release bars (``signoff run --release``) allow
+nothing open and were not run. The commits after 5ea3dcd change documents,
+checks and CI alone (the port-slack comparison of views-check, the CI steps
+of revision 1.1, records), and no whole sign-off has been run on them.
+
+The release holds the items below, and ``make signoff`` builds its hand-off
+views from the ECO's final database.
+
+=================================  ================================================================
+Item                               State in run rel11
+=================================  ================================================================
+function                           configuration writes take effect at the capture edge C_K, the
+                                   IQ1 write commits both chains (specification, section 8.3)
+ECO against release 1.0            frozen check passes, 1,358 cells added, 0 removed, resized or
+                                   moved, 2,078 nets rerouted, every ECO goal met
+timing, setup and hold             every corner and mode met with the same constraints and no new
+                                   exception, worst +17.2 ps setup (SS), +6.5 ps hold (FF)
+clocks, port budgets, exceptions   pass, with the 216 new sinks
+electrical, placement, routing     pass, no router violation
+IR drop and power                  2.75% (VDD), 1.87% (VSS), 91.5 mW at TT
+LVS, grid, equivalence, rtl        pass, equivalence against the patched synthesis
+testbench and gate simulation      pass, the final routed netlist included (exit3)
+coverage and mutants               96.7% lines, 95.6% branches, 27/30 and 20/20
+goals                              latency 33 cycles, die 79,198 um2, drain and input rate met
+own checks and views-check         every one passes, views-check 43 of 43 (49 of 49 with the
+                                   port-slack comparison, run on the views afterwards)
+drc                                **open**, M4.S.2 between shapes of the kit's SRAM abstract
+                                   (``signoff/pending``, a fault of the check), ``make macro-drc``
+                                   stands in and passes
+=================================  ================================================================
+
+What stays open in revision 1.1 is the following.
+
+* The pending ``drc`` row above.
+* The known limits of section 12 of the specification: the resampler's EVM
+  floor, the NCO limit at -40 ppm, register-file bit 15, and an earlier
+  packet's update due within one output of the next packet's start (12.7).
+* The open items and known weaknesses of section 6.
+
+5 Revision 1.2
+==============
+
+5.1 Change
+----------
+
+Revision 1.2 changes how the next packet's start ends the loop of the packet
+before it. The ``sb_pkt_start`` pulse cuts the earlier packet as a tone order
+error does, so that the updates of symbols completed at or before the pulse's
+clk edge are awaited and applied and later ones are discarded (specification,
+sections 6.4 and 7.3). Which updates are applied then follows from the order
+of input events alone, which resolves the one case in which the block and the
+model disagreed (known limit 12.7).
+
+What revision 1.2 closes is the following.
+
+* Known limit 12.7. The pulse_sweep run places the completion of the earlier
+  packet's symbol from 80 edges before to 5 edges after the pulse, on a 64th
+  pilot and on ``tlast``, with ``m_fft_tready`` free and held low, and every
+  output is bit-exact with the model on the revision 1.2 RTL (run fn-1v2) and
+  on the final netlist (run rel12). The same run fails on the revision 1.1 RTL
+  at packet output 600 of eight packets, among them the case that found the
+  limit (the 64th pilot at E_K + 1, with ``m_fft_tready`` held low).
+* The ECO of changed logic. The netlist comparison proves which registers and
+  nets changed function and re-drives only those nets (section 5.2). The
+  frozen check and every ECO goal pass against the revision 1.1 database (run
+  rel12).
+
+5.2 ECO on revision 1.1
+-----------------------
+
+Revision 1.2 is a second patch, ``eco/revision_1v2.patch``, applied after the
+first, and a second ECO on the routed database of revision 1.1. Its RTL change
+reaches the loop's existing freeze and skip logic through a few gates and one
+new flop, and it changes the function of existing logic as well as adding
+cells, so its netlist comparison works on changed logic rather than on added
+registers. The stages are described below.
+
+* ``flow/eco_diff.py --changed`` simulates both netlists and proves equal nets
+  with a SAT solver, level by level, so that every net of the new synthesis is
+  either proven equal (or complementary) to a net of the layout or known to
+  differ. Walking back from each register, macro input and port whose
+  function changed, it keeps a layout cell where the new inputs fed to it give
+  the new function, and builds new logic only for the nets whose own function
+  changed, from the new synthesis back to proven nets. The cells that only the
+  replaced logic used are swept. Before it writes the edits it checks every
+  register, macro input and port of the edited netlist against the new one,
+  and it fails on a case it cannot decide (``tests/test_eco_diff.py`` shows the
+  check failing on two bad edit lists).
+* ``flow/eco_edit.tcl`` is the stage of revision 1.1, which now also checks its
+  removed cells against the edit list, numbers scan links past the earlier
+  ECO's, and repairs hold on the changed nets at SS and FF in both functional
+  and shift mode.
+
+Its configuration, ``signoff/koheru_ptu_1v2.toml``, holds a ``[frozen]``
+table against the 1.1 final DEF, with the new flop and the 14 swept gates
+under ``except``, and goals that were set from the comparison's dry run
+before the first layout run (``runs/eco2_trials.rst``).
+
+5.3 Hand-off
+------------
+
+Revision 1.2 is commit 48bcc8e, tagged ``v1.2``. It rests on run rel12, one
+``make signoff`` from a clean checkout of that commit with an empty build
+folder (2 h 53 min, ``runs/signoff_rel12.rst``), whose verdict for the
+configuration ``koheru_ptu_1v2`` was SIGNOFF OPEN. The run rebuilt release
+1.0, applied the ECOs of revisions 1.1 and 1.2 in turn and passed 27 checks,
+among them timing at every corner and mode, IR drop, LVS, gate simulation, the
+function checks, the frozen check against the revision 1.1 database and every
+ECO goal, and every one of the project's own checks. Only SIGNOFF PASS is
+signed off, so revision 1.2 is a hand-off with one open item and not a
+signed-off block. The release bars (``signoff run --release``) allow nothing
+open and were not run. The run's clone had no locked limits beside it, so its
+``lock`` check read N/A. The same configuration's lock check passed in the
+repository's own folder (run lock-1v2). The commits after 48bcc8e hold the
+records of the run alone.
+
+The release holds the items below, and ``make signoff`` builds its hand-off
+views from the 1.2 final database.
+
+=================================  ================================================================
+Item                               State in run rel12
+=================================  ================================================================
+function                           the next packet's pulse cuts the earlier packet as an order
+                                   error does (specification, sections 6.4 and 7.3)
+ECO against revision 1.1           frozen check passes, 79 cells added, 14 removed,
+                                   0 resized or moved, 193 nets rerouted, every ECO goal met
+timing, setup and hold             every corner and mode met with the same constraints and no new
+                                   exception, worst +17.2 ps setup (SS), +6.5 ps hold (FF)
+clocks, port budgets, exceptions   pass, with the new sink
+electrical, placement, routing     pass, no router violation
+IR drop and power                  2.75% (VDD), 1.87% (VSS), 91.5 mW at TT
+LVS, grid, equivalence, rtl        pass, equivalence against the patched synthesis
+testbench and gate simulation      pass, pulse_sweep included, and the final routed netlist
+                                   (exit3)
+coverage and mutants               96.8% lines, 95.6% branches, 27/30 and 20/20
+goals                              latency 33 cycles, die 79,198 um2, drain and input rate met
+own checks and views-check         every one passes, views-check 49 of 49, its self-test 7 of 7
+drc                                **open**, M4.S.2 between shapes of the kit's SRAM abstract
+                                   (``signoff/pending``, a fault of the check), ``make macro-drc``
+                                   stands in and passes
+=================================  ================================================================
+
+What stays open in revision 1.2 is the following.
+
+* The pending ``drc`` row above.
+* The known limits of section 12 of the specification: the resampler's EVM
+  floor, the NCO limit at -40 ppm and register-file bit 15. Limit 12.7 is
+  resolved.
+* ``make signoff-1.1`` and ``make signoff-1.0`` were not run again with the
+  scripts of revision 1.2. The revision 1.1 layout that those scripts rebuild
+  was identical to that of run rel11 in trial eco2-2.
+* The open items and known weaknesses of section 6.
+
+6 Open items and known weaknesses
+=================================
+
+The open items and known weaknesses are listed below. Each stands also in
+``signoff/pending``, the specification's known limits (section 12),
+``tb/README.rst`` or the run records.
+
+* The static IR drop of 2.75% (run rel12) leaves 0.25% of the supply to the
+  parent's grid up to the M9 straps (*Koheru-PTU integration*, section 8.2).
+* The worst hold slack at FF is +6.5 ps (run rel12). Flat timing at a parent
+  can read hold inside a block a few picoseconds worse than the block alone,
+  so the parent must time hold flat (*Koheru-PTU integration*, section 5.1).
+* The sign-off's ``drc`` counts M4.S.2 markers between two shapes of the kit's
+  SRAM abstract alone, a signal pin 24 nm from the end of a supply strap on one
+  track, 23 pins in each macro. The block cannot change them without editing
+  the kit's macro or hiding its metal, so the item stays in
+  ``signoff/pending`` as a fault of the check. It was tried again on the
+  revision 1.1 layout (run drc-retry, the same 38 markers) and on the revision
+  1.2 layout in run rel12. The project's own check ``make macro-drc`` stands in
+  for it. It applies M4.S.2 and M4.W.5 to every M4 shape of the die and leaves
+  out only pairs of the abstract's own shapes (``runs/drc_sram_pins.rst``).
+  The drc check judges 161 of the die's 805 windows, which it draws.
+* The block has about 1.8 times the planned 52,000 cells, inside the locked
+  budget.
+* The cubic Farrow that the requirements prescribe leaves an EVM floor of
+  about -14 dB on a 320 MHz signal sampled at 480 Msps.
+* The mutants check left the three survivors of run release, each of which
+  changes no output of the one-lane block (``runs/mutant_tests.rst``): the
+  vector CORDIC's fold flag at an in-phase input of exactly 0
+  (``ptu_cordic_vec.sv`` line 84), the second term of ``room_flip``
+  (``ptu_tone_buf.sv``), since no write queue holds more than one entry below
+  three lanes, and an SRAM read capture while idle (``ptu_sram_2048x39.sv``
+  line 59). Each passed the whole bench when applied by hand.
+* The pulse_sweep run places every pulse one edge before E_K, and each packet
+  has one tracked symbol, so a pulse several pairs before pair K, and two owed
+  updates of which the second is still in its fit at the pulse, are not run.
+  Offsets -79 to -4, -2, +3 and +4 at a 64th pilot and -1 and +2 at ``tlast``
+  are not run. With ``m_fft_tready`` held low the outputs at the update points
+  are formed after both events only because the stream stops 13 outputs ahead,
+  more than the block forms into its output queue, which the ports do not show
+  (11 to 15 serve), and LATE_ESTIMATE is not checked in that mode. A packet cut
+  from its start is covered by the model tests alone (``tb/README.rst``).
+* Where output 0 of the next packet takes the place of an owed update's output,
+  output 0 waits until that update has been computed and sets LATE_ESTIMATE,
+  and the update is then discarded. The outputs are right, but the hold is one
+  that the rule does not need (specification, section 7.3). A fit of another
+  packet that is under way at the pulse also holds the cut, up to 17 edges,
+  without delaying any wait.
+* corner_fit places an order error at one offset after the 64th pilot. The
+  model's drain start rests on figures of the block that the specification does
+  not give (``model/README.rst``), and a detector that stalls is not run with
+  that decision.
+* The covers of design review cases E2 and E4 fail on the 1.0 RTL only
+  through the live IQ writes of their runs, and the writes at E_K and E_K - 1
+  of ``capture_edge`` pass on the 1.0 RTL by chance of timing. Boundary edges
+  are run on IQ1 and SFO_RATIO alone, and the testbench pulses the clk reset
+  once after it programs the registers (``tb/README.rst``).
+* The goals of the revision 1.1 ECO were written after its first trial. Those
+  of revision 1.2 were set from the dry run eco2-dry and committed before its
+  first layout run (commit 8e8feba).
+* The ECO's netlist comparison rests on a SAT solver, about 4,900 calls a
+  run, whose proofs are not kept. The equivalence check and the sign-off's
+  equiv check prove the result. ``flow/eco_diff.py`` holds two readers of a
+  netlist, one for each mode, that share their parsing (found by a duplicate
+  search and not merged, so that the revision 1.1 edits stay the same). The
+  new flop of revision 1.2 joins the nearest chain that has room, which need
+  not be the nearest chain, and the ECO's route and finish stages report
+  functional timing alone, which the sign-off times in both modes.
+* The edit stage of the ECOs gained hold repair in shift mode with revision
+  1.2, and so runs it for revision 1.1 as well. The 1.1 layout rebuilt with it
+  is identical to that of run rel11 (trial eco2-2).
+* The rtl check proved 14,414 of 16,084 registers' next states and rests the
+  rest on random runs (run rel12).
+* The revision 1.1 ECO joined its 216 flops to the nearest leaf nets of their
+  trees, which raised the clk skew from 24.4 to 32.0 ps and the aclk skew from
+  2.6 to 10.7 ps at SS (runs release and rel11), within the specification's
+  limits.
+* Section 9.1 of the specification names the west strip for the time-domain
+  units, while the placer put most of their cells in the south band, as the
+  floorplan picture of revision 1.2 shows. Only the channels and the register
+  file are fenced.
+* The coverage and mutants of release 1.0 and revision 1.1 no longer run in
+  CI. Their records are runs release and rel11.
+* The kit ships no SRAM layout, so DRC and LVS do not see inside the SRAMs, and
+  figures at SRAM pins rest on a typical-only Liberty and are estimates.
