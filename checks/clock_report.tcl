@@ -84,6 +84,39 @@ foreach clock {clk aclk} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# Each gate's enable must arrive before the gate's own clock, which comes
+# earlier than its registers'. The worst setup slack of every enable is
+# listed beside the report, and a negative one fails the report.
+set gate_lines {}
+set gate_slacks {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set name   [$inst getName]
+    set slack  [get_property [get_pins $name/ENA] slack_max]
+    set clock  [lindex [concat [pin_latency $name/CLK clk ss] [pin_latency $name/CLK aclk ss]] 0]
+    set sinks  0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] { if {[$iterm isInputSignal]} { incr sinks } }
+    if {$slack eq "" || $clock eq ""} { fail "clock report: no enable timing for the gate $name" }
+    lappend gate_slacks $slack
+    lappend gate_lines [format "%-70s %-24s %4d %8.1f %8.1f" $name [[$inst getMaster] getName] $sinks $clock \
+        $slack]
+}
+if {[llength $gate_lines]} {
+    set worst [tcl::mathfunc::min {*}$gate_slacks]
+    set stream [open [file rootname $output]_gates.rpt w]
+    puts $stream [format "%-70s %-24s %4s %8s %8s" gate cell sinks clock_ps slack_ps]
+    foreach line [lsort -real -index 4 $gate_lines] { puts $stream $line }
+    close $stream
+    set verdict [expr {$worst >= 0 ? "pass" : "FAIL"}]
+    lappend rows [format "%-5s %-3s %-18s %8.1f %8.1f  %s, %d gates" gates ss enable_slack_ps $worst 0.0 $verdict \
+        [llength $gate_lines]]
+    if {$worst < 0} { lappend missed "gate enable slack [format %.1f $worst] ps" }
+}
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
