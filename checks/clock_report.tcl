@@ -105,15 +105,16 @@ foreach inst [[ord::get_db_block] getInsts] {
         $slack]
 }
 if {[llength $gate_lines]} {
+    set least [expr {[dict exists $clock_limits enable_slack_ps] ? [dict get $clock_limits enable_slack_ps] : 0.0}]
     set worst [tcl::mathfunc::min {*}$gate_slacks]
     set stream [open [file rootname $output]_gates.rpt w]
     puts $stream [format "%-70s %-24s %4s %8s %8s" gate cell sinks clock_ps slack_ps]
     foreach line [lsort -real -index 4 $gate_lines] { puts $stream $line }
     close $stream
-    set verdict [expr {$worst >= 0 ? "pass" : "FAIL"}]
-    lappend rows [format "%-5s %-3s %-18s %8.1f %8.1f  %s, %d gates" gates ss enable_slack_ps $worst 0.0 $verdict \
+    set verdict [expr {$worst >= $least ? "pass" : "FAIL"}]
+    lappend rows [format "%-5s %-3s %-18s %8.1f %8.1f  %s, %d gates" gates ss enable_slack_ps $worst $least $verdict \
         [llength $gate_lines]]
-    if {$worst < 0} { lappend missed "gate enable slack [format %.1f $worst] ps" }
+    if {$worst < $least} { lappend missed "gate enable slack [format %.1f $worst] ps" }
 }
 
 # ----------------------------------------------------------------------------
