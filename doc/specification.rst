@@ -27,12 +27,15 @@ Every result on the ports is defined bit for bit by this document. The reference
 model (*Koheru-PTU reference model*) implements sections 4 to 7 and is the golden
 reference of the testbench.
 
-This is revision 1.2. Revision 1.1 defined when a configuration write takes
+This is revision 1.3. Revision 1.1 defined when a configuration write takes
 effect (sections 5.4, 7.3 and 8.3), which release 1.0 left open. Revision 1.2
 changes how the next packet's start ends the loop of the packet before it
-(sections 6.4 and 7.3), which resolves known limit 12.7. Revision 1.1 is built as
-an ECO on the layout of release 1.0, and revision 1.2 as an ECO on the layout of
-revision 1.1 (section 10.1).
+(sections 6.4 and 7.3), which resolves known limit 12.7. Revision 1.3 has the
+function of revision 1.2 and gates the clocks of the SRAMs and of most register
+groups to save power (section 11.5). Revision 1.1 is built as an ECO on the
+layout of release 1.0, and revision 1.2 as an ECO on the layout of revision 1.1.
+Revision 1.3 is built anew from synthesis and keeps the outline, pins and power
+grid of revision 1.2 (section 10.1).
 
 2 Clocks, modes and resets
 ==========================
@@ -53,7 +56,9 @@ aclk     ``aclk``      1666.66 ps        10 ns            AXI4-Lite slave, confi
 =======  ============  ================  ===============  ===========================================
 
 aclk rises with every other rising edge of clk. Paths between the clocks are
-single-cycle synchronous paths of clk, with no timing exception.
+single-cycle synchronous paths of clk, with no timing exception. In revision
+1.3 the SRAMs and most clk registers are clocked through clock gates (section
+11.5), while aclk reaches its registers ungated.
 
 2.2 Modes
 ---------
@@ -61,8 +66,8 @@ single-cycle synchronous paths of clk, with no timing exception.
 The modes are ``func`` and ``shift``. In shift, ``scan_en`` is 1 and both clocks
 run at 100 MHz. Full scan uses 16 chains (``scan_in[15:0]`` to
 ``scan_out[15:0]``), stitched after placement. The RTL ties ``scan_out`` low.
-Clock gates sit behind the wrapper ``ptu_clock_gate`` (ICG cell), whose test
-enable is ``scan_en``.
+Every clock gate is an ICG cell, in the wrapper ``ptu_clock_gate`` or inferred
+by synthesis (section 11.5), and its test enable is ``scan_en``.
 
 2.3 Resets
 ----------
@@ -71,8 +76,9 @@ Both resets are synchronous and active low, because ASAP7 scan flops have no
 asynchronous reset. ``rst_n`` belongs to clk and ``aresetn`` to aclk. Each is
 registered once in its own domain before it fans out, and the registered reset is
 called ``rst`` (clk) or ``arst`` (aclk) below. The reset registers run on an
-ungated clock. Every clock gate's enable is ORed with its domain's registered
-reset, so that gated registers see the edges that reset them.
+ungated clock. The enable of every clock gate whose registers have a reset
+includes its domain's registered reset, so that gated registers see the edges
+that reset them.
 
 A reset of clk alone has the following outcome.
 
@@ -778,6 +784,10 @@ south-west corner of the core.
 
 Revisions 1.1 and 1.2 are built as ECOs on the layout of the revision before
 them, so they keep the outline, the macro row and the pins of this section.
+Revision 1.3 is built anew with the same outline, macro row and power grid, and
+takes every signal pin from a file of pin placements written from the revision
+1.2 final layout (``flow/pins_from_def.py``), so that its abstract is that of
+revision 1.2.
 
 10.2 Regions
 ------------
@@ -928,7 +938,9 @@ length. Each region (strip bands, the four channels, south-band slices, the
 register-file clock gates and the lane gate) has a tap at the centroid of its
 sinks, and the tree builder clusters only below the taps. Pad buffers bring every
 branch to the latest one. Each SRAM clock pin has a leaf buffer of its own on the
-register tree, clocked slightly ahead of its wrapper's registers for hold.
+register tree, clocked slightly ahead of its wrapper's registers for hold. In
+revision 1.3 the SRAM's clock gate takes the place of that buffer, and the
+inferred gates are leaf drivers (section 11.5).
 aclk has its own branch to the configuration registers, padded to clk's mean
 arrival. Clock nets above the leaves run on M4 to M7, at double width and spacing
 on M5 to M7. The routed tree of run route-freeze has the figures below, from
@@ -973,6 +985,117 @@ kit's default arrays on these layers break the cut spacing rule.
 
 The static IR drop must stay within 3% of the supply on each rail, with 3 mW
 assumed for each SRAM.
+
+11.5 Clock gating
+-----------------
+
+Revision 1.3 gates the clk of the SRAMs and of the register groups that hold
+their value under a common enable. Every gate is the kit's ICG cell, either in
+the wrapper ``ptu_clock_gate`` or inferred by synthesis from a plain register
+enable. The RTL writes each enable as ``if (enable) q <= d``, with the
+synchronous reset first where the register has one, so the enable of a gated
+register with a reset includes ``rst`` and the register still sees the edges
+that reset it. The test enable of every gate is ``scan_en``, so every flop and
+SRAM is clocked in shift mode. aclk has no gate, because all of its registers
+are port registers of AXI4-Lite or ``aresetn``. Every accepted beat is bit-exact
+with revision 1.2, and every output port carries the value of revision 1.2 in
+every cycle.
+
+Each SRAM wrapper clocks its macro through ``ptu_clock_gate``, enabled by the
+registered enable that drives ``ce_in``. The macro therefore sees an edge only
+in a cycle in which ``ce_in`` is 1. An edge with ``ce_in`` at 0 neither reads
+nor writes, so the contents and read data are those of an ungated clock. The
+gate takes the place of the SRAM's own leaf buffer of section 11.3. On the
+workload each SRAM is enabled in 9.5% of the cycles.
+
+The register groups that revision 1.3 gives an enable are listed below. Each
+enable is a registered valid, token or busy flag of the unit, or a short decode
+of such flags. The duty is the share of the 128,761 cycles of the workload run
+in which the enable is high.
+
+===============  =============================================  =====  ================================  =======
+Unit             Registers                                      Bits   Enable                            Duty
+===============  =============================================  =====  ================================  =======
+ptu_farrow       stages 1 to 10 (taps, Horner terms, products,  1,188  valid of the stage before         40.6%
+                 sums, centre samples, mu, chain and start)
+ptu_nco          ph16 and the nine CORDIC stages                480    token of each new theta           20.3%
+ptu_nco          products, sums and output                      256    sample valid and its stages       40.6%
+ptu_iqc          products, sums and output of both chains       324    pair valid and its stages         30.4%
+ptu_cordic_vec   fold, iteration stages and angles              934    pilot token of the stage before   0.30%
+ptu_lsq          pilot number and index, prediction, residual,  364    pilot token of the stage before   0.30%
+                 deviation, write data, weighted residual
+ptu_lsq          fit products, rounding, residual copies        539    fit token of the stage before     0.004%
+ptu_pilot_rf     read addresses and operands                    44     pilot token of stages 7 and 8     0.30%
+ptu_loop         partial products, product and rounding         167    ``job_active``                    0.034%
+ptu_tone_buf     entry stages 2 to 14                           200    valid of the stage before         38.2%
+ptu_tone_buf     lane data                                      38     valid of stage 10                 38.2%
+ptu_tone_buf     SRAM read addresses, 8 x 11                    88     read select of the SRAM           4.8%
+ptu_tone_buf     bank estimates, 2 x 64                         128    load of the bank                  0.005%
+ptu_tone_buf     drain estimate                                 64     ``rst``, final beat or bank load  0.026%
+===============  =============================================  =====  ================================  =======
+
+Registers that already had an enable in revision 1.2 are gated by it, unless
+they are port registers. These are the write queues, the sample history, the
+``m_fft_`` queue, the mark queue and pair registers of the sample input, the
+update queue, operands and packet registers of the loop, the configuration
+copies (``rst`` or the capture edge, 0.013% of the workload), the sums,
+parameters and estimate of the estimator, and the input and output registers of
+the SRAM wrappers. The tone lane gets no stage enables. The lane gate already
+stops its clock while no entry is in flight (44.6% duty on the workload), and a
+drain issues an entry in every cycle, so an enable inside the lane would save
+nothing more.
+
+Only groups of at least 8 bits are gated, and the RTL gives no new enable to a
+narrower group. A gate costs about as much clock power as 1.5 ungated flops.
+Its clock pin presents 2.2 fF against 0.47 fF for a flop, and its internal
+energy at TT is 0.3 fJ a cycle when closed and 0.8 fJ when open, against 0.9 fJ
+for a flop. A group of 8 bits with an enable duty of one half therefore saves
+about twice what its gate costs. A narrower group would not pay for its gate,
+and without a gate its enable is only a feedback multiplexer that adds cells and
+leakage.
+
+The first register behind each input port and every register that drives an
+output port keep an ungated clock. This holds also for those that load with a
+port's ``tvalid`` or ``tready``: the ``s_tone_`` input registers, the ``m_fft_``
+skid and output registers, the ``m_det_`` buffer and output registers and the
+AXI4-Lite registers. A gate enabled from a port would be a port-path endpoint
+clocked a tree stage ahead of the port registers, which neither the port
+budgets of section 11.2 nor the port-register spread of 40 ps can absorb. Such
+an enable cannot be registered a cycle earlier without moving a ready edge. The
+data ports therefore equal those of revision 1.2 also in cycles without a
+transfer. The storage of the register file is not gated again either, because
+its group gates already stop it.
+
+A gate samples its enable at its own clock pin, which the tree below the gate
+places ahead of its flops. Inferred gates are leaf drivers. Each drives one
+leaf cluster of at most 24 flops and no buffer, so its delay takes the place of
+a leaf buffer in the insertion delay. A group wider than one cluster gets one
+gate for each cluster, all cloned from one enable net. The SRAM gates are leaf
+drivers of one clock pin each. The group gates of the register file and the
+lane gate each drive a subtree from a tap of section 11.3.
+
+The tree level and enable budget of each kind of gate at SS are given below. A
+tree stage is taken as 40 ps and the insertion delay at the flops as 326.5 ps
+(run rel12). The lead is the launch at 326.5 ps with 5% late derate (342.8 ps)
+less the arrival at the gate's clock pin with 5% early derate. The budget is
+the period of 833.3 ps less the lead, the setup uncertainty of 25 ps and the
+gate's setup of 65 ps. It bounds the delay from the clock pin of the flop that
+launches the enable to the enable pin of the gate.
+
+=================================  ==========================  ======  ========  ======  ======
+Gate                               Drives                      Stages  Arrival   Lead    Budget
+=================================  ==========================  ======  ========  ======  ======
+inferred gate                      up to 24 flops              1       286.5     70.7    672.7
+SRAM gate (8)                      one SRAM clock pin          1       286.5     70.7    672.7
+register-file group gate (16)      120 flops, up to 4 levels   5       126.5     222.7   520.7
+lane gate                          890 flops, up to 4 levels   5       126.5     222.7   520.7
+=================================  ==========================  ======  ========  ======  ======
+
+Stages counts the gate and the buffer levels under it, and the times are in ps.
+The subtree gates are rated for four buffer levels, the depth that both kinds
+reach in run rel12. Their enables are those of revision 1.2, which met these
+budgets in run rel12 with a worst setup slack at SS of +369 ps for the register
+file and +84 ps for the lane gate.
 
 12 Known limits
 ===============
