@@ -206,54 +206,74 @@ proc port_names {patterns} {
     return [lsort -unique $names]
 }
 
-# West edge, north to south, in proportion to the pin counts
-set west_groups [list \
-    [port_names s_smp_*] \
-    [port_names m_fft_*] \
-    [port_names s_tone_*]]
-set west_count 0
-foreach group $west_groups { incr west_count [llength $group] }
-set edge_top [expr {$die_ury - $pin_corner_room}]
-set edge_span [expr {$die_ury - 2 * $pin_corner_room}]
-foreach group $west_groups {
-    set length [expr {$edge_span * [llength $group] / $west_count}]
-    set_io_pin_constraint -pin_names $group \
-        -region [format "left:%.3f-%.3f" [expr {$edge_top - $length}] $edge_top]
-    set edge_top [expr {$edge_top - $length}]
+# A respin keeps the pins of the layout whose abstract it keeps, from a
+# file of place_pin commands. Otherwise the pins are placed by interface.
+if {$pin_file ne ""} {
+    if {![file exists $pin_file]} { fail "missing pin placement $pin_file" }
+    source $pin_file
+    set unplaced {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set placed 0
+        foreach bpin [$bterm getBPins] {
+            if {[$bpin getPlacementStatus] eq "NONE"} continue
+            if {[$bterm getName] ni $pin_fixed} { $bpin setPlacementStatus PLACED }
+            set placed 1
+        }
+        if {!$placed} { lappend unplaced [$bterm getName] }
+    }
+    if {[llength $unplaced]} { fail "[llength $unplaced] pins are not in $pin_file: [lrange $unplaced 0 9]" }
+    puts "floorplan: pins placed from $pin_file"
+} else {
+    # West edge, north to south, in proportion to the pin counts
+    set west_groups [list \
+        [port_names s_smp_*] \
+        [port_names m_fft_*] \
+        [port_names s_tone_*]]
+    set west_count 0
+    foreach group $west_groups { incr west_count [llength $group] }
+    set edge_top [expr {$die_ury - $pin_corner_room}]
+    set edge_span [expr {$die_ury - 2 * $pin_corner_room}]
+    foreach group $west_groups {
+        set length [expr {$edge_span * [llength $group] / $west_count}]
+        set_io_pin_constraint -pin_names $group \
+            -region [format "left:%.3f-%.3f" [expr {$edge_top - $length}] $edge_top]
+        set edge_top [expr {$edge_top - $length}]
+    }
+
+    # East edge, centred
+    set east_group [port_names m_det_*]
+    set east_length [expr {[llength $east_group] * $east_pin_pitch}]
+    set east_low [expr {($die_ury - $east_length) / 2}]
+    set_io_pin_constraint -pin_names $east_group \
+        -region [format "right:%.3f-%.3f" $east_low [expr {$east_low + $east_length}]]
+
+    # South edge, from the middle eastwards
+    set south_groups [list \
+        [port_names s_axil_*] \
+        [port_names aresetn] \
+        [port_names sb_*] \
+        [port_names rst_n] \
+        [port_names scan_*]]
+    set south_count 0
+    foreach group $south_groups { incr south_count [llength $group] }
+    set clock_room [expr {4 * $pin_corner_room}]
+    set edge_left  [expr {$die_urx / 2}]
+    set edge_span  [expr {$die_urx - $clock_room - $edge_left}]
+    foreach group $south_groups {
+        set length [expr {$edge_span * [llength $group] / $south_count}]
+        set_io_pin_constraint -pin_names $group \
+            -region [format "bottom:%.3f-%.3f" $edge_left [expr {$edge_left + $length}]]
+        set edge_left [expr {$edge_left + $length}]
+    }
+
+    # Clocks at the south-east corner
+    set clock_x [expr {$die_urx - 2 * $pin_corner_room}]
+    place_pin -pin_name clk  -layer $pin_ver_layer -location [list $clock_x 0] -force_to_die_boundary
+    place_pin -pin_name aclk -layer $pin_ver_layer -location [list [expr {$clock_x - 1.0}] 0] -force_to_die_boundary
+
+    place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_room
 }
-
-# East edge, centred
-set east_group [port_names m_det_*]
-set east_length [expr {[llength $east_group] * $east_pin_pitch}]
-set east_low [expr {($die_ury - $east_length) / 2}]
-set_io_pin_constraint -pin_names $east_group \
-    -region [format "right:%.3f-%.3f" $east_low [expr {$east_low + $east_length}]]
-
-# South edge, from the middle eastwards
-set south_groups [list \
-    [port_names s_axil_*] \
-    [port_names aresetn] \
-    [port_names sb_*] \
-    [port_names rst_n] \
-    [port_names scan_*]]
-set south_count 0
-foreach group $south_groups { incr south_count [llength $group] }
-set clock_room [expr {4 * $pin_corner_room}]
-set edge_left  [expr {$die_urx / 2}]
-set edge_span  [expr {$die_urx - $clock_room - $edge_left}]
-foreach group $south_groups {
-    set length [expr {$edge_span * [llength $group] / $south_count}]
-    set_io_pin_constraint -pin_names $group \
-        -region [format "bottom:%.3f-%.3f" $edge_left [expr {$edge_left + $length}]]
-    set edge_left [expr {$edge_left + $length}]
-}
-
-# Clocks at the south-east corner
-set clock_x [expr {$die_urx - 2 * $pin_corner_room}]
-place_pin -pin_name clk  -layer $pin_ver_layer -location [list $clock_x 0] -force_to_die_boundary
-place_pin -pin_name aclk -layer $pin_ver_layer -location [list [expr {$clock_x - 1.0}] 0] -force_to_die_boundary
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -corner_avoidance $pin_corner_room
 
 # ----------------------------------------------------------------------------
 # Checks and results

@@ -24,3 +24,6 @@ set pin_hor_layer         M4
 set pin_ver_layer         M5
 set pin_corner_room       4.0
 set east_pin_pitch        0.5
+
+# A file of place_pin commands that replaces the placement by interface
+set pin_file              ""
