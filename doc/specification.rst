@@ -715,25 +715,29 @@ event has set the bit again.
 9.1 Units and regions
 ---------------------
 
-The units and the regions of section 10.2 in which they are placed are given
-below. Only the channels and the register-file region are fenced, and the other
-units are placed near their pins.
+The units and the regions of section 10.2 in which their cells lie are given
+below. Only the channels and the register-file region are fenced, and the placer
+puts the other units where their connections draw them. The time-domain path
+follows its configuration copies, the packet-start pins and the loop into the
+south band and the south of the west strip, with only the FFT-bound stream
+near its pins in the north of the west strip. The regions are those of the
+revision 1.3 layout, each named where most of the unit's cells lie.
 
 ===================  ==========================================================  ==========================
 Module               Function                                                    Region
 ===================  ==========================================================  ==========================
-ptu_smp_in           AXI4-Stream slave, chain check, packet mark                 west strip, north
-ptu_iqc              two coefficients a chain                                    west strip, north
-ptu_farrow           cubic Farrow, one datapath for both chains                  west strip, north
-ptu_nco              phase, sine and cosine, complex multiply                    west strip, north
-ptu_fft_out          skid buffer, ``m_fft_``                                     west strip
-ptu_loop             update queue, second-order loops, hold                      west strip
-ptu_tone_buf         ``s_tone_``, order check, fill, drain, write queues         west strip, channels
+ptu_smp_in           AXI4-Stream slave, chain check, packet mark                 south band, east strip
+ptu_iqc              two coefficients a chain                                    south band, west
+ptu_farrow           cubic Farrow, one datapath for both chains                  south band west, west strip
+ptu_nco              phase, sine and cosine, complex multiply                    west strip, south
+ptu_fft_out          skid buffer, ``m_fft_``                                     west strip, north
+ptu_loop             update queue, second-order loops, hold                      south band east, east strip
+ptu_tone_buf         ``s_tone_``, order check, fill, drain, write queues         south band, channels, strips
 ptu_sram_2048x39     fakeram7_2048x39 with input and output registers (x8)       macro row, channels
 ptu_estimator        pilot stream to estimate and update                         south band, west
-ptu_cordic_vec       vectoring CORDIC, both chains, two iterations a cycle       south band, west
+ptu_cordic_vec       vectoring CORDIC, both chains, two iterations a cycle       south band west, west strip
 ptu_pilot_rf         128 x 16 flops, W0, W1, R0, R1                              register-file region
-ptu_lsq              sums, fit and estimate                                      south band, west
+ptu_lsq              sums, fit and estimate                                      south band, east
 ptu_sincos           rotation CORDIC, two iterations a cycle                     in ptu_nco and each lane
 ptu_tone_lane        phase, sine and cosine, complex multiply (x TONE_LANES)     east strip
 ptu_det_out          ``m_det_`` formatting, skid buffer                          east strip
@@ -798,9 +802,11 @@ an east strip. The core is divided into the regions below.
 ====================  =============================================  =====================================================
 Region                Extent (um)                                    Contents
 ====================  =============================================  =====================================================
-West strip            x 0 to 75, full height                         time-domain path, tone buffer control, register file
+West strip            x 0 to 75, full height                         NCO, Farrow, vectoring CORDIC, FFT-bound stream,
+                                                                     register file
 Macro row             x 75 to 283.64, y 60.98 to 227.58              eight SRAMs in four pairs, four channels
-South band            x 75 to 283.64, y 0 to 60.98                   estimator, configuration registers
+South band            x 75 to 283.64, y 0 to 60.98                   sample input, IQ corrector, Farrow, loop, estimator,
+                                                                     tone buffer control, configuration registers
 East strip            x 283.64 to 341.44, full height                tone lane, detector output
 ====================  =============================================  =====================================================
 
