@@ -12,12 +12,14 @@ from pathlib import Path
 SIGNOFF = "signoff run signoff/koheru_ptu.toml"
 SIGNOFF_1V1 = "signoff run signoff/koheru_ptu_1v1.toml"
 SIGNOFF_1V2 = "signoff run signoff/koheru_ptu_1v2.toml"
-EARLY_DEF = "build/flow/scan_stitch/koheru_ptu.def"
+SIGNOFF_1V3 = "signoff run signoff/koheru_ptu_1v3.toml"
+RESPIN = "BUILD=build/v13"
+EARLY_DEF = "build/v13/scan_stitch/koheru_ptu.def"
 
 # name, command, time-out in seconds, verdict rule. The coverage and mutants
-# of release 1.0 and revision 1.1 ran in their sign-off runs, and their RTL
-# and testbenches no longer change, so CI runs them on the revision 1.2
-# sources alone.
+# of the earlier revisions ran in their sign-off runs, and their RTL and
+# testbenches no longer change, so CI runs them on the revision 1.3 sources
+# alone. The flow and its proofs run on revision 1.3.
 STEPS = [
     ("model", "python3 -m pytest -q tests", 600, "exit"),
     ("function", f"{SIGNOFF} --only lock,design,bench --out build/signoff/ci-function -j 8",
@@ -28,13 +30,18 @@ STEPS = [
      3600, "signoff"),
     ("source-1.2", "make eco2-src", 300, "exit"),
     ("model-1.2", "cd build/eco2/src && python3 -m pytest -q tests", 600, "exit"),
-    ("function-1.2", f"{SIGNOFF_1V2} --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-1v2 -j 8",
+    ("function-1.2", f"{SIGNOFF_1V2} --only lock,design,bench --out build/signoff/ci-function-1v2 -j 8",
      3600, "signoff"),
-    ("flow", "make ci-flow", 3600, "exit"),
-    ("equivalence", "make equivalence", 3600, "exit"),
-    ("floorplan", "make check-floorplan check-floorplan-selftest", 600, "exit"),
-    ("own-checks", "make checks-selftest macro-drc-selftest four-state vt-share", 900, "exit"),
-    ("early", f"{SIGNOFF} --early {EARLY_DEF} --out build/signoff/ci-early -j 8", 3600, "signoff"),
+    ("source-1.3", "make respin-src", 300, "exit"),
+    ("model-1.3", "cd build/v13/src && python3 -m pytest -q tests", 600, "exit"),
+    ("function-1.3", f"{SIGNOFF_1V3} --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-1v3 -j 8",
+     3600, "signoff"),
+    ("flow", f"make ci-flow {RESPIN}", 3600, "exit"),
+    ("equivalence", f"make equivalence {RESPIN}", 3600, "exit"),
+    ("floorplan", f"make check-floorplan check-floorplan-selftest {RESPIN}", 600, "exit"),
+    ("own-checks", f"make checks-selftest macro-drc-selftest four-state vt-share {RESPIN} "
+     "FOUR_STATE_RTL=\"$(make -s respin-rtl-list)\"", 900, "exit"),
+    ("early", f"{SIGNOFF_1V3} --early {EARLY_DEF} --out build/signoff/ci-early -j 8", 3600, "signoff"),
 ]
 
 # The verdicts that a partial sign-off run may end with.  OPEN means that

@@ -63,6 +63,9 @@ $(1)-src: $(2)/src/design.json
 
 $$(addprefix $(2)/src/,$$(RTL_1V0)): $(2)/src/design.json ;
 
+# The copy's RTL files, for the checks that read the RTL
+$(1)-rtl-list:
+	@echo $$(abspath $$(addprefix $(2)/src/,$$(RTL_1V0)))
 endef
 
 # ----------------------------------------------------------------------------
@@ -130,10 +133,6 @@ $(1): $(2)/final/$$(TOP).odb
 	@cat $(2)/edits/eco_diff.log
 	@grep -h '^eco:' $(2)/eco_edit/eco_edit.log
 	@cat $(2)/route_detail/timing_summary.rpt
-
-# The copy's RTL files, for the checks that read the RTL
-$(1)-rtl-list:
-	@echo $$(abspath $$(addprefix $(2)/src/,$$(RTL_1V0)))
 endef
 
 # $(1) build folder, $(2) script under flow/, $(3) folder of its database
