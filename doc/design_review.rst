@@ -12,11 +12,12 @@ the requirements, with nothing run. A third set came from a reading of the RTL
 against the reference model and the specification's known limits after RTL
 freeze, and each of its cases was confirmed in a directed simulation of the RTL.
 A fourth set belongs to revision 1.1 and concerns the timing of configuration
-writes, and a fifth set belongs to revision 1.2 and concerns the end of a
-packet's loop at the next packet's start. Each case is listed with its severity,
+writes, a fifth set belongs to revision 1.2 and concerns the end of a
+packet's loop at the next packet's start, and a sixth set belongs to revision
+1.3 and concerns clock gating. Each case is listed with its severity,
 the fix now in the *Koheru-PTU block specification*, whose section numbers are
 given in brackets, and the run that covers it. Testbench runs are named by their
-plusarg (``+test=NAME``), and flow runs by their record in ``runs/``. Section 6
+plusarg (``+test=NAME``), and flow runs by their record in ``runs/``. Section 7
 gives the outcome of each cover as it stands.
 
 1 First set
@@ -192,7 +193,47 @@ which is not kept, and the others were read only.
 * a fit of the previous packet still under way at the pulse (sim), which holds
   the cut up to 17 edges and delays no wait
 
-6 Outcomes
+6 Revision 1.3
+==============
+
+The cases of revision 1.3 are given below. Revision 1.3 is a respin of revision
+1.2 for power that keeps its outline and pins. Synthesis turns plain register
+enables into clock gates, and each SRAM's clock is gated by its own enable
+(11.5). The cases were worked with one tree stage taken as about 40 ps at SS, so
+that the 326.5 ps insertion of revision 1.2 is about eight stages.
+
+====  ==========================================================  ========  ==========================================================  ===============================
+Case  Failing case                                                Severity  Fix                                                         Cover
+====  ==========================================================  ========  ==========================================================  ===============================
+V1    A gate wider than one leaf cluster adds a stage or loses    serious   One gate drives one leaf cluster of at most 24 registers    clock report through the gates
+      a stage of enable time. The 184 configuration copies                  within 30 um, cut by place from the registers of one        and its list of enable slacks
+      share one enable and a lane stage about 100 flops, while              enable, and no inferred gate drives a buffer. The gates
+      a leaf driver carries 20 to 30 sinks. As a leaf driver                that drive a subtree state their tree level and enable
+      that buffers its loads, such a gate puts its flops near               budget (11.5).
+      366 ps against the 350 ps cap. One level up, its clock
+      arrives two stages early and the enable loses about
+      109 ps.
+V2    A gate enabled from a port ends a port path early. The      serious   The first register behind each input port and the           sign-off port budgets and clocks;
+      tone input register loads on tvalid and the detector                  registers that drive an output port get no gate (11.5).     the locked testbench
+      output's skid registers hold on tready. Gated, they are
+      clocked about 40 ps ahead of the port registers' mean,
+      which uses up the port window and the 40 ps spread, and
+      the enable cannot move a cycle earlier without moving a
+      ready edge.
+V3    A mutant that holds a new enable high loads every cycle,    serious   The sign-off's mutant check replaces a mutant that it       mutants on the 1.3 RTL; the
+      as revision 1.2 did, so no run of the locked testbench                proves changes no output. One that it cannot decide stays   power record's enable duties
+      can kill it.                                                          a listed survivor, and the power record gives each
+                                                                            gate's enable duty, so that a gate held open shows.
+V4    An enable on a narrow group becomes a feedback              minor     New enables only on groups of at least the minimum width    cell count, leakage goal and
+      multiplexer that adds cells and leakage and saves                     of 11.5.                                                    the power record's gate list
+      nothing.
+V5    Bit-exact in every cycle cannot hold for data with tvalid   minor     The claim covers accepted beats and every valid, ready      locked testbench and mutants
+      low, because an output stage that holds instead of                    and status output in every cycle. The registers that
+      loading changes tdata in cycles without a transfer.                   drive a data port keep the behaviour of revision 1.2
+                                                                            with no gate, so the data ports equal 1.2's as well.
+====  ==========================================================  ========  ==========================================================  ===============================
+
+7 Outcomes
 ==========
 
 The outcomes rest on the runs below. The testbench and the four-state check ran
