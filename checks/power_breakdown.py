@@ -243,6 +243,35 @@ def report(label, figures, units, loads, duty):
     print(table(["Unit", "Gates", "Sinks", "Least", "Most", "Duty (by sinks)", "Duty range"], rows))
 
 
+def compare(base_label, base, label, run):
+    base_figures, base_units = base[0], base[1]
+    figures, units = run[0], run[1]
+    print(f"Power by group, {base_label} against {label} (mW):\n")
+    rows = [[group, f"{base_figures[group]:.2f}", f"{figures[group]:.2f}",
+             f"{figures[group] - base_figures[group]:+.2f}"] for group in GROUPS[:4]]
+    rows.append(["total", f"{base_figures['power']:.2f}", f"{figures['power']:.2f}",
+                 f"{figures['power'] - base_figures['power']:+.2f}"])
+    rows.append(["of which leakage", f"{base_figures['leakage']:.3f}", f"{figures['leakage']:.3f}",
+                 f"{figures['leakage'] - base_figures['leakage']:+.3f}"])
+    print(table(["Group", base_label, label, "Change"], rows))
+    print(f"\nPower by unit, {base_label} against {label}: flops, gates, gated share and the unit's "
+          "power without the fixed SRAM share (mW):\n")
+
+    def total(unit):
+        return sum(unit[kind] for kind in ("clock", "sequential", "combinational", "macro"))
+
+    rows = []
+    for name in sorted(set(base_units) | set(units), key=lambda name: -total(base_units.get(name, collections.Counter()))):
+        old, new = base_units.get(name, collections.Counter()), units.get(name, collections.Counter())
+
+        def share(unit):
+            return f"{100.0 * unit['gated'] / unit['flops']:.0f}%" if unit["flops"] else "--"
+        rows.append([name, old["flops"], new["flops"], old["gates"], new["gates"], share(old), share(new),
+                     f"{total(old):.2f}", f"{total(new):.2f}"])
+    print(table(["Unit", "Flops", "Flops", "Gates", "Gates", "Gated", "Gated", "mW", "mW"], rows))
+    print(f"\nIn each pair of columns the first is {base_label} and the second {label}.")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Break the sign-off power figure down by group, unit and gate.")
     parser.add_argument("--power", required=True, help="the sign-off run's power folder")
@@ -251,12 +280,21 @@ def main():
     parser.add_argument("--activity", help="the run's activity annotation, for the gates' enable duty")
     parser.add_argument("--label", default="the run")
     parser.add_argument("--gates-out", help="write each gate with its sinks and duty to this file")
+    parser.add_argument("--base", nargs=4, metavar=("POWER", "REPORT", "DEF", "LABEL"),
+                        help="an earlier run to set side by side with this one")
     args = parser.parse_args()
     try:
         figures, units, loads, duty = breakdown(args)
+        if args.base:
+            base_args = argparse.Namespace(power=args.base[0], report=args.base[1], def_file=args.base[2],
+                                           activity=None)
+            base = breakdown(base_args)
     except (BreakdownError, OSError) as error:
         print(f"power-breakdown: FAIL {error}")
         return 1
+    if args.base:
+        compare(args.base[3], base, args.label, (figures, units))
+        print()
     report(args.label, figures, units, loads, duty)
     if args.gates_out:
         with open(args.gates_out, "w") as handle:

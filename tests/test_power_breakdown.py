@@ -39,3 +39,16 @@ def test_unread_activity_line_fails():
     result = breakdown(activity="unread_activity.tcl")
     assert result.returncode == 1
     assert "unreadable line" in result.stdout
+
+
+def test_side_by_side_with_an_earlier_run():
+    base = [str(CASE / "power"), str(CASE / "report.json"), str(CASE / "layout.def"), "before"]
+    command = [sys.executable, str(ROOT / "checks" / "power_breakdown.py"), "--power", str(CASE / "power"),
+               "--report", str(CASE / "report.json"), "--def", str(CASE / "layout.def"), "--label", "after",
+               "--base", *base]
+    result = subprocess.run(command, capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout + result.stderr
+    total = next(line.split() for line in result.stdout.splitlines() if line.startswith("total "))
+    assert total == ["total", "10.00", "10.00", "+0.00"]
+    unit = next(line.split() for line in result.stdout.splitlines() if line.startswith("u_unit ") and "%" in line)
+    assert unit[1:7] == ["3", "3", "1", "1", "67%", "67%"]
