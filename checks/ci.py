@@ -19,17 +19,17 @@ EARLY_DEF = "build/v13/scan_stitch/koheru_ptu.def"
 # name, command, time-out in seconds, verdict rule. The coverage and mutants
 # of the earlier revisions ran in their sign-off runs, and their RTL and
 # testbenches no longer change, so CI runs them on the revision 1.3 sources
-# alone. The flow and its proofs run on revision 1.3.
+# alone. The model tests of revision 1.2 are those of revision 1.3, whose
+# patch changes RTL alone, and those of revision 1.1 ran in its sign-off run.
+# The flow and its proofs run on revision 1.3.
 STEPS = [
     ("model", "python3 -m pytest -q tests", 600, "exit"),
     ("function", f"{SIGNOFF} --only lock,design,bench --out build/signoff/ci-function -j 8",
      3600, "signoff"),
     ("source-1.1", "make eco-src", 300, "exit"),
-    ("model-1.1", "cd build/eco/src && python3 -m pytest -q tests", 600, "exit"),
     ("function-1.1", f"{SIGNOFF_1V1} --only lock,design,bench --out build/signoff/ci-function-1v1 -j 8",
      3600, "signoff"),
     ("source-1.2", "make eco2-src", 300, "exit"),
-    ("model-1.2", "cd build/eco2/src && python3 -m pytest -q tests", 600, "exit"),
     ("function-1.2", f"{SIGNOFF_1V2} --only lock,design,bench --out build/signoff/ci-function-1v2 -j 8",
      3600, "signoff"),
     ("source-1.3", "make respin-src", 300, "exit"),
