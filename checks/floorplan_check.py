@@ -25,7 +25,7 @@ ASPECT_TOLERANCE = 0.01
 MACRO_MASTER = "fakeram7_2048x39"
 SCAN_IN, SCAN_OUT = "scan_in", "scan_out"
 SCAN_CELL = "SDFH*"
-PASS_THROUGH = ("BUF*", "INV*", "HB*")
+PASS_THROUGH = ("BUF*", "INV*", "CKINV*", "HB*")
 SIGNAL_LAYERS = ["M%d" % index for index in range(1, 10)]
 
 
