@@ -117,3 +117,103 @@ flop gates would add 6 to 10 mW more, but their duty is only known once the
 ``signoff/koheru_ptu_1v3.toml`` counts only the SRAM gates and is rounded up to
 70 mW, below the plan's 82.3 mW. The goal on ``leakage_power_mw`` is rel12's
 1.328 mW. Both were committed before the first layout run of revision 1.3.
+
+
+4 Revision 1.3, run rel13
+=========================
+
+The power check of run rel13 (revision 1.3, commit 2258673) gave 52.87 mW on
+the same workload at TT, 42% below rel12 and below the goal of 70 mW. Its
+leakage was 1.362 mW, above the goal of 1.328 mW, so the goals check failed.
+The tables below come from the same script on that run's files, with rel12
+beside it.
+
+::
+
+    python3 checks/power_breakdown.py --power build/signoff/koheru_ptu_1v3/power \
+        --report build/signoff/koheru_ptu_1v3/report.json --def build/v13/final/koheru_ptu.def \
+        --activity build/signoff/koheru_ptu_1v3/activity/activity.tcl --label rel13 \
+        --base REL12_POWER REL12_REPORT REL12_DEF rel12
+
+The power by group of rel12 and rel13 is given below (mW).
+
+================  =====  =====  ======
+Group             rel12  rel13  Change
+================  =====  =====  ======
+clock             12.16  13.67  +1.51
+sequential        21.40  6.74   -14.66
+combinational     7.07   4.90   -2.16
+macro             50.92  27.55  -23.37
+total             91.55  52.87  -38.68
+of which leakage  1.328  1.362  +0.034
+================  =====  =====  ======
+
+Power by unit, rel12 against rel13: flops, gates, gated share and the unit's power without the fixed SRAM share (mW):
+
+========================  =====  =====  =====  =====  =====  =====  =====  =====
+Unit                      Flops  Flops  Gates  Gates  Gated  Gated  mW     mW
+========================  =====  =====  =====  =====  =====  =====  =====  =====
+u_tone_buf.u_sram_*       728    728    0      58     0%     97%    28.13  3.99
+(clock tree and top)      6      6      0      0      0%     0%     13.95  12.88
+u_sample_path.u_farrow    2088   2088   0      168    0%     97%    5.85   3.74
+u_tone_buf.g_queue[*]     2672   2672   0      167    0%     93%    3.64   0.69
+u_estimator.u_cordic_vec  934    934    0      85     0%     100%   2.43   0.19
+u_sample_path.u_nco       777    787    0      44     0%     98%    2.19   1.48
+u_estimator.u_lsq         1266   1266   0      120    0%     96%    2.08   0.30
+u_tone_buf                998    998    0      41     0%     57%    1.75   1.19
+u_sample_path.u_loop      1097   1097   0      77     0%     97%    1.65   0.22
+u_tone_buf.g_lane[*]      890    890    0      0      100%   100%   1.46   1.30
+u_tone_buf.u_det_out      806    806    0      0      0%     0%     1.27   1.23
+u_sample_path.u_fft_out   560    560    0      32     0%     86%    0.90   0.38
+u_sample_path.u_iqc       327    327    0      14     0%     99%    0.81   0.64
+u_sample_path.u_smp_in    413    413    0      39     0%     81%    0.72   0.32
+u_sample_path             184    184    0      20     0%     100%   0.32   0.04
+u_csr                     374    374    0      0      0%     0%     0.29   0.28
+u_estimator.u_pilot_rf    1964   1964   16     19     98%    100%   0.09   0.02
+u_tone_buf.u_lane_gate    0      0      1      1      --     --     0.00   0.00
+u_estimator               0      0      0      0      --     --     0.00   0.00
+========================  =====  =====  =====  =====  =====  =====  =====  =====
+
+In each pair of columns the first is rel12 and the second rel13.
+
+Clock gates of rel13 by unit, with their sinks and enable duty on the workload:
+
+========================  =====  =====  =====  ====  ===============  ==============
+Unit                      Gates  Sinks  Least  Most  Duty (by sinks)  Duty range
+========================  =====  =====  =====  ====  ===============  ==============
+u_estimator.u_cordic_vec  85     934    1      24    0.003            0.003 to 0.003
+u_estimator.u_lsq         120    1210   1      24    0.001            0.000 to 0.003
+u_estimator.u_pilot_rf    19     1964   14     120   0.000            0.000 to 0.003
+u_sample_path             20     184    1      23    0.000            0.000 to 0.000
+u_sample_path.u_farrow    168    2061   1      23    0.251            0.019 to 0.406
+u_sample_path.u_fft_out   32     480    15     15    0.025            0.025 to 0.025
+u_sample_path.u_iqc       14     324    21     24    0.304            0.304 to 0.304
+u_sample_path.u_loop      77     1048   1      24    0.012            0.000 to 0.203
+u_sample_path.u_nco       44     754    1      24    0.272            0.203 to 0.406
+u_sample_path.u_smp_in    39     336    2      24    0.072            0.000 to 0.304
+u_tone_buf                41     570    4      22    0.189            0.000 to 0.382
+u_tone_buf.g_queue[*]     167    2496   1      20    0.006            0.006 to 0.006
+u_tone_buf.u_lane_gate    1      890    890    890   0.446            0.446 to 0.446
+u_tone_buf.u_sram_*       58     712    1      19    0.075            0.048 to 0.095
+========================  =====  =====  =====  ====  ===============  ==============
+
+The SRAMs fell from 26.92 to 3.55 mW of Liberty power, as estimated, and the
+flops from 21.40 to 6.74 mW. The clock network rose from 12.16 to 13.67 mW,
+because 885 gates now sit in it. The write queues, the vectoring CORDIC, the
+least-squares unit and the loop are open under 2% of the workload, and the
+Farrow, NCO and IQ corrector about a quarter to a third. The register file's
+storage and the lane keep the gates of revision 1.2. The detector output and
+the configuration registers are port registers and stay ungated.
+
+5 Leakage
+=========
+
+Leakage rose by 34 uW over rel12. The cause is the leaf gates: the tree builder
+sized 860 of them into SLVT (698 ICGx8DC, 105 ICGx5p33DC), each leaking about
+100 nW at TT against 10 nW in LVT, which adds about 77 uW, while the enable
+multiplexers that the gates replace saved less. The respin now keeps the gates
+out of SLVT (commit 0807de6). Its rebuilt layout (trial respin-t6) puts 722
+ICGx8DC, 106 ICGx5p33DC and 37 ICGx6p67DC gates in LVT, and the flow's own
+estimate of leakage at TT (``report_power`` on the TT libraries, state-free)
+fell from 1.34 to 1.20 mW. That layout has not had a whole sign-off in this
+record: run rel13c (commit f3d2c2f) was started on it.

@@ -25,7 +25,7 @@ l6,2026-12-20,0090353,gds,1.9,0,7.9,0,0,,,M6 supply pair along the SRAM row's no
 l6-partial,2026-12-20,0090353,signoff (power ir slack electrical),9.4,0,6.5,,,,,partial sign-off on the l6 block: IR VDD 2.75% VSS 1.87%; slack and electrical pass; power 91.2 mW
 l6-drc,2026-12-20,0090353,signoff (drc grid lvs),,,,,38 (M4.S.2 pending),,,partial sign-off on the l6 block: grid and lvs pass; drc open on the pending M4.S.2 row alone
 release,2026-12-20,5f0dfa8,signoff (whole run),9.4,0,6.5,0,38 (M4.S.2 pending),14685.3,99098,make signoff from a clean checkout in 8020 s under sign-off 1.6d; SIGNOFF OPEN with drc open on the pending M4.S.2 row alone; 27 checks and every own check pass; IR VDD 2.75% VSS 1.87%
-fn-check,2026-12-20,5f0dfa8 + pilot_zero (working tree),signoff (lock design bench coverage mutants),,,,,,,,bench with the new pilot_zero run: 5 checks pass; mutants 27/30 and 20/20 with the same three survivors, each shown equivalent at the ports (runs/mutant_tests.rst)
+fn-check,2026-12-20,5f0dfa8 + pilot_zero (working tree),signoff (lock design bench coverage mutants),,,,,,,,"bench with the new pilot_zero run: 5 checks pass; mutants 27/30 and 20/20 with the same three survivors, each shown equivalent at the ports (runs/mutant_tests.rst)"
 gs-check,2026-12-20,5f0dfa8 netlists + pilot_zero bench,signoff (gatesim),,,,,,,,gate simulation of the synthesized and final netlists of run release with the new pilot_zero run: 24 of 24 pass
 eco-1,2026-12-20,d2cc9b8 (ECO stages on run release's database),signoff (frozen structure equiv electrical slack clocks),,,-3.7,,,,,first ECO: 1183 cells added and 0 moved; frozen failed only on an except entry that matched nothing; hold missed by 3.7 ps at FF on 18 new scan links
 eco-2,2026-12-20,working tree of 01c62a0 before the scan link buffers,signoff (slack frozen),30.3,0,-2.5,,,,,hold margin 25 ps on changed nets only; one scan link into a held flop missed hold by 2.5 ps at FF; frozen passed
@@ -43,3 +43,12 @@ lock-1v2,2026-12-21,48bcc8e (signoff/ of that commit in /work/main),signoff (loc
 rel12,2026-12-21,48bcc8e,signoff (whole run),17.2,0,6.5,0,38 (M4.S.2 pending),14862,100521,make signoff of revision 1.2 from a clean checkout in 10350 s under sign-off 1.6d: 1.0 rebuilt and both ECOs applied; SIGNOFF OPEN for koheru_ptu_1v2 with drc open on the pending M4.S.2 row alone; 27 checks and every own check pass; lock N/A in the clone's folder; frozen passes with 79 cells added and 14 removed and 0 moved; 193 nets rerouted
 vcst-rel12,2026-12-21,48bcc8e views of run rel12,views-check-selftest clock-pair-report,,,,,,,,views-check-selftest 7 of 7 bad inputs fail; clock pair d from -37.3 to +12.0 ps at FF and -110.2 to +31.2 ps at SS
 ci-final,2026-12-21,ff4973a,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,13 passed and 0 failed in 1185 s of steps on an otherwise idle machine; function-1.2 with coverage and mutants 431 s; lock items N/A in the clone's folder
+respin-t1,2026-12-21,1abc99e (SRAM gates alone in the third patch),final + signoff --only power,25.5,0,4.1,,0 (router),,,"first respin: 517 inferred gates on the enables of 1.2, cut into 863 leaf gates; flow timing setup +25.5 ps SS, hold +20.7 SS and +4.1 FF; power 58.46 mW, leakage 1.278 mW (runs/respin_trials.rst)"
+respin-t2,2026-12-21,1abc99e (third patch with the 1.3 enables),final + signoff --only power,15.4,0,6.9,,0 (router),,,"563 inferred gates, 812 leaf gates; power 51.24 mW, leakage 1.272 mW; hold aims 15 and 20 ps"
+respin-t3,2026-12-21,1abc99e (SRAM lead 20 ps),final + partial sign-off,9.3,0,9.7,,0 (router),,,"frozen failed on 295 pins and 261 pin-order changes, as the floorplan placed pins by interface; pins now come from the revision 1.2 DEF"
+respin-t4,2026-12-21,2258673 (layout of the release commit),final + partial sign-off,22.3,0,10.2,,0 (router),,93406,"flow timing setup +22.3 ps SS, hold +36.2 SS and +10.2 FF; frozen, slack (36 items), clocks, electrical, sdc, constrained, exceptions, routing, corners, parasitics, gatesim (24) and rtl pass, 12 of 12; drc open on the 38 M4.S.2 markers alone, lvs passes"
+fn-1v3,2026-12-21,e49fac4,signoff --only lock design bench coverage mutants,,,,,,,,"lock, design, bench (16 of 16), coverage (96.9% lines, 96.3% branches), mutants (27/30 with 2 proved equivalent, 20/20 with 3) pass on the 1.3 RTL"
+respin-t6,2026-12-21,0807de6 (clock gates kept out of SLVT),final,20.0,0,11.3,,0 (router),,,"leaf gates in LVT (722 ICGx8DC_L); flow estimate of leakage at TT 1.20 mW against 1.34 mW of the rel13 layout; clk insertion 327.3 ps and skew 37.0 ps at SS"
+ci13,2026-12-21,d60fd73,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,"16 passed and 0 failed in 1713 s while run rel13 and trials shared the machine; function-1.3 with coverage and mutants 568 s; the model tests of 1.1 and 1.2 (195 s) left CI after it"
+rel13,2026-12-21,2258673,signoff (whole run),15.5,0,7.7,0,38 (M4.S.2 pending),14751,93406,"make signoff of revision 1.3 from a clean checkout under sign-off 1.6d (make stopped by mistake 2 h 34 min in, the sign-off command ran to its end); SIGNOFF FAIL for koheru_ptu_1v3 on the leakage goal alone (1.3618 mW against 1.328), drc open on the pending M4.S.2 row, 30 other checks pass; power 52.87 mW; own checks 5 of 5; floorplan check failed on a clock inverter in scan chain 3 (tracer fixed in f3d2c2f)"
+rel13c,2026-12-21,f3d2c2f,own checks (sign-off cut off),,,,,,,,"make signoff with the clock gates out of SLVT; own checks passed (SLVT 11.6%); stopped with the machine while the sign-off command ran, no verdict"
