@@ -215,5 +215,91 @@ multiplexers that the gates replace saved less. The respin now keeps the gates
 out of SLVT (commit 0807de6). Its rebuilt layout (trial respin-t6) puts 722
 ICGx8DC, 106 ICGx5p33DC and 37 ICGx6p67DC gates in LVT, and the flow's own
 estimate of leakage at TT (``report_power`` on the TT libraries, state-free)
-fell from 1.34 to 1.20 mW. That layout has not had a whole sign-off in this
-record: run rel13c (commit f3d2c2f) was started on it.
+fell from 1.34 to 1.20 mW. The release run rel13d of that layout (commit
+f3d2c2f) read 1.218 mW, within the goal (section 6).
+
+6 Revision 1.3, run rel13d
+==========================
+
+The release run rel13d (commit f3d2c2f, gates kept out of SLVT) gave 51.39 mW
+on the workload at TT and 1.218 mW of leakage, and met both goals. The tables
+below are the output of the same script on that run's files. The files of run
+rel12 were not on the machine any more, so the script ran without ``--base``,
+and the groups of rel12 and rel13 are copied from section 4.
+
+::
+
+    python3 checks/power_breakdown.py --power build/signoff/koheru_ptu_1v3/power \
+        --report build/signoff/koheru_ptu_1v3/report.json --def build/v13/final/koheru_ptu.def \
+        --activity build/signoff/koheru_ptu_1v3/activity/activity.tcl --label rel13d \
+        --gates-out runs/gate_duty_rel13d.tsv
+
+The power by group is given below (mW).
+
+================  =====  =====  ======
+Group             rel12  rel13  rel13d
+================  =====  =====  ======
+clock             12.16  13.67  12.51
+sequential        21.40  6.74   6.67
+combinational     7.07   4.90   4.66
+macro             50.92  27.55  27.55
+total             91.55  52.87  51.39
+of which leakage  1.328  1.362  1.218
+================  =====  =====  ======
+
+The clock network drew 1.16 mW less than in rel13.
+
+Power of rel13d by unit (mW; macro includes only the SRAMs' Liberty power):
+
+========================  =====  =====  =====  =====  =====  ====  ====  =====  =====  =====
+Unit                      Cells  Flops  Gates  Gated  Share  Seq   Comb  Clock  Macro  Leak
+========================  =====  =====  =====  =====  =====  ====  ====  =====  =====  =====
+(clock tree and top)      15832  6      0      0      0%     0.01  1.33  10.93  0.00   0.065
+u_tone_buf.u_sram_*       2693   728    58     704    97%    0.19  0.11  0.11   3.55   1.033
+u_sample_path.u_farrow    10799  2088   170    2029   97%    1.53  1.39  0.55   0.00   0.016
+u_sample_path.u_nco       7627   787    44     768    98%    0.55  0.64  0.19   0.00   0.015
+u_tone_buf.g_lane[*]      9151   890    0      890    100%   0.74  0.53  0.00   0.00   0.018
+u_tone_buf.u_det_out      2626   806    0      0      0%     1.19  0.05  0.00   0.00   0.001
+u_tone_buf                2928   998    41     570    57%    0.87  0.13  0.12   0.00   0.004
+u_sample_path.u_iqc       2674   327    14     324    99%    0.26  0.27  0.08   0.00   0.003
+u_tone_buf.g_queue[*]     3327   2672   167    2496   93%    0.43  0.01  0.14   0.00   0.003
+u_sample_path.u_fft_out   1059   560    32     480    86%    0.22  0.10  0.04   0.00   0.001
+u_sample_path.u_smp_in    741    413    40     336    81%    0.22  0.02  0.05   0.00   0.002
+u_csr                     1459   374    0      0      0%     0.28  0.00  0.00   0.00   0.000
+u_estimator.u_lsq         8876   1266   120    1210   96%    0.09  0.02  0.10   0.00   0.020
+u_sample_path.u_loop      5240   1097   79     1066   97%    0.07  0.01  0.09   0.00   0.012
+u_estimator.u_cordic_vec  9822   934    85     934    100%   0.02  0.04  0.07   0.00   0.020
+u_sample_path             342    184    20     184    100%   0.00  0.01  0.02   0.00   0.002
+u_estimator.u_pilot_rf    7925   1964   19     1964   100%   0.00  0.00  0.01   0.00   0.002
+u_tone_buf.u_lane_gate    6      0      1      0      --     0.00  0.00  0.00   0.00   0.000
+u_estimator               14     0      0      0      --     0.00  0.00  0.00   0.00   0.000
+total                     93141  16094  890    13955  87%    6.67  4.66  12.51  3.55   1.218
+========================  =====  =====  =====  =====  =====  ====  ====  =====  =====  =====
+
+Clock gates of rel13d by unit, with their sinks and enable duty on the workload:
+
+========================  =====  =====  =====  ====  ===============  ==============
+Unit                      Gates  Sinks  Least  Most  Duty (by sinks)  Duty range
+========================  =====  =====  =====  ====  ===============  ==============
+u_estimator.u_cordic_vec  85     934    1      24    0.003            0.003 to 0.003
+u_estimator.u_lsq         120    1210   1      24    0.001            0.000 to 0.003
+u_estimator.u_pilot_rf    19     1964   14     120   0.000            0.000 to 0.003
+u_sample_path             20     184    1      23    0.000            0.000 to 0.000
+u_sample_path.u_farrow    170    2029   1      23    0.252            0.019 to 0.406
+u_sample_path.u_fft_out   32     480    15     15    0.025            0.025 to 0.025
+u_sample_path.u_iqc       14     324    21     24    0.304            0.304 to 0.304
+u_sample_path.u_loop      79     1080   1      24    0.017            0.000 to 0.203
+u_sample_path.u_nco       44     754    1      24    0.272            0.203 to 0.406
+u_sample_path.u_smp_in    40     336    2      24    0.072            0.000 to 0.304
+u_tone_buf                41     570    4      22    0.189            0.000 to 0.382
+u_tone_buf.g_queue[*]     167    2496   1      20    0.006            0.006 to 0.006
+u_tone_buf.u_lane_gate    1      890    890    890   0.446            0.446 to 0.446
+u_tone_buf.u_sram_*       58     712    1      19    0.075            0.048 to 0.095
+========================  =====  =====  =====  ====  ===============  ==============
+
+The gates with their sinks and enable duty stand in ``runs/gate_duty_rel13d.tsv``.
+Of the 890 gates, 280 drive fewer than 8 registers and 75 drive one: the tree
+stage cuts the registers of one enable into clusters by place, and a cluster
+can be small where the registers lie apart. The minimum width of 11.5 holds for
+each enable, not for each cluster.
+

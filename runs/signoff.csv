@@ -54,16 +54,16 @@ koheru_ptu_1v3,bench_drain_cycles,8192
 koheru_ptu_1v3,bench_sample_beats_per_kcycle,800
 koheru_ptu_1v3,bench_tone_lanes,1
 koheru_ptu_1v3,bench_tone_latency_cycles,33
-koheru_ptu_1v3,cell_area_um2,14751
+koheru_ptu_1v3,cell_area_um2,14637.8
 koheru_ptu_1v3,core_area_um2,77715.6
 koheru_ptu_1v3,die_area_um2,79197.6
 koheru_ptu_1v3,drain_excess_cycles,0
 koheru_ptu_1v3,excepted_endpoints,0
 koheru_ptu_1v3,exceptions,2
-koheru_ptu_1v3,hold_slack_ns,0.007662
+koheru_ptu_1v3,hold_slack_ns,0.010564
 koheru_ptu_1v3,period_ns,0.83333
-koheru_ptu_1v3,power_mw,52.8651
-koheru_ptu_1v3,setup_slack_ns,0.015531
+koheru_ptu_1v3,power_mw,51.39
+koheru_ptu_1v3,setup_slack_ns,0.027813
 koheru_ptu_1v3,synth_cells,78536
-koheru_ptu_1v3,timed_endpoints,67200
-koheru_ptu_1v3,wire_length_um,568717
+koheru_ptu_1v3,timed_endpoints,67210
+koheru_ptu_1v3,wire_length_um,560458
