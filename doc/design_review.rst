@@ -247,7 +247,10 @@ patched RTL) and on runs of the same testbench on the 1.0 RTL, whose failures
 are quoted below. The revision 1.2 set rests in the same way on the partial run
 fn-1v2 of the configuration koheru_ptu_1v2 and on a run of the revision 1.2
 testbench on the revision 1.1 RTL, and on the sign-off run of revision 1.2
-(``runs/eco2_trials.rst``).
+(``runs/eco2_trials.rst``). The revision 1.3 set rests on the partial run fn-1v3
+(lock, design, bench, coverage and mutants of the configuration koheru_ptu_1v3),
+on the sign-off runs rel13 and rel13d of revision 1.3, on the gate load
+query of the rel13d layout and on the power record ``runs/power_1v3.rst``.
 
 ==========================  ==========================================  ==============================================
 Run                         Command or record                           Result
@@ -332,4 +335,27 @@ U3    passing   The dry run eco2-dry gave 69 cells added, 14 removed and 41 pins
                 passed against the revision 1.1 database with 79 cells added, 14 removed, none
                 moved or resized and 193 nets rerouted, every goal was met, and slack passed at
                 every corner in both modes with hold at +6.5 ps (FF) and +23.1 ps (SS).
+V1    passing   In run rel13d synthesis inferred 563 gates for 11,145 bits, and the tree stage cut
+                them into 865 leaf gates of at most 24 registers within 30 um, 302 of them copies.
+                ``runs/gate_loads.py`` on the final DEF found every inferred gate driving registers
+                alone. The clock report counted through the gates 327.3 ps of clk insertion and
+                37.0 ps of skew at SS, and the least enable slack of the 890 gates was +94.4 ps
+                (``runs/gate_enables_rel13d.rpt``).
+V2    passing   The port registers carry no gate (power record, section 6: ``u_det_out`` and
+                ``u_csr`` have none). In run rel13d the port-register spread was 30.8 ps at SS,
+                and sdc, constrained, slack, clocks and the locked testbench passed.
+V3    passing   Mutants on the 1.3 RTL caught 27 of 30 with 2 proved equivalent, among them an
+                SRAM wrapper's ``enable_q`` held at 1, and 20 of 20 control mutants with 3, among
+                them ``pilot_stage[7]`` held at 1 (runs fn-1v3 and rel13d). A Farrow survivor was
+                not proved and stays listed (*Koheru-PTU revisions*, section 7). The enable duty
+                of each gate on the workload is in ``runs/gate_duty_rel13d.tsv``, highest 0.446
+                (the lane gate).
+V4    passing   Synthesis gave 563 gates for 11,145 bits with none keeping a multiplexer and no
+                gate for 50 bits in small groups. Synthesis gave 78,544 cells against 89,093 for
+                revision 1.2 in the same run, and leakage met its goal with 1.218 mW in run rel13d.
+                Leaf clusters can still be narrow: 280 of the 890 gates drive fewer than 8
+                registers.
+V5    passing   The locked testbench passed 16 of 16 on the 1.3 RTL and gate simulation 24 of 24
+                on the synthesized and final netlists (run rel13d). A comparison of every output
+                port with revision 1.2 in every cycle of twelve entries was run once and not kept.
 ====  ========  ====================================================================================

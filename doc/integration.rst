@@ -15,28 +15,35 @@ block specification* and its ports and registers in the *Koheru-PTU interface*.
 This document gives the views of the block and the rules that the parent
 design must keep.
 
-These notes describe revision 1.2. It changes how the pulse that starts the
-next packet ends the loop of the packet before it (specification, sections 6.4
-and 7.3), and it keeps the ports and registers of revision 1.1.
+These notes describe revision 1.3. It has the function, ports and registers
+of revision 1.2 and gates the clocks of the SRAMs and of most register groups
+to save power (specification, section 11.5).
 
-Revision 1.2 is built as an ECO on the final database of revision 1.1, which is
-an ECO on release 1.0 (specification, section 10.1). It keeps the ports, pins,
-pin order, outline and clock tree of revision 1.1, and the placement of every
-revision 1.1 cell except the 14 gates of the loop that only the replaced logic
-used, which it removes. Its one new register (``u_sample_path.u_loop.cut_owed``)
-is a new sink of the clk tree. The frozen check of run rel12 against the
-revision 1.1 final database passed 7 of 7 items, with the 14 removed gates and
-the new sink under its exceptions.
+Revision 1.3 is a respin from synthesis, not an ECO. The whole block is
+synthesized, placed and routed again by the release flow with the settings of
+``flow/settings/revision_1v3`` (*Koheru-PTU revisions*, section 6.2). It keeps
+the abstract of revision 1.2: the outline, the signal pins with their layers,
+shapes and order, and the M9 supply straps. The pins are placed from the
+revision 1.2 final DEF. The clock tree, the scan chains, the hand-off figures
+and the timing models are new. The frozen check of run rel13d against the
+revision 1.2 final DEF passed 4 of 4 items.
 
-The figures come from run rel12, the build of commit 48bcc8e from a fresh clone
-by ``make signoff``, which rebuilt release 1.0, applied the ECO of revision 1.1
-to it and the ECO of revision 1.2 to the result. The views were built from the
-final database of revision 1.2. ``make views-check`` with the port-slack
-comparison of section 2.4 ran on them within ``make signoff`` and passed 49 of
-49 items. ``make clock-pair-report``, which ``make signoff`` does not run, was
-run on the same views on its own. The IR drop, the power and the block's own
-worst hold slack are figures of the sign-off of run rel12. The other figures
-name their run.
+Synthesis inferred 563 clock gates for 11,145 register bits, and the clock
+tree stage cut them into 865 leaf gates of at most 24 registers within 30 um,
+302 of them copies. The SRAMs are clocked by the gates of their wrappers, the
+registers at the ports get no gate, and aclk has none. The test enable of
+every gate is ``scan_en`` (section 7).
+
+The figures come from run rel13d, the build of commit f3d2c2f from a fresh
+clone by ``make signoff``, which rebuilt release 1.0 and the ECOs of revisions
+1.1 and 1.2 and built revision 1.3 from synthesis. The views were built from
+the final database of revision 1.3. ``make views-check`` with the port-slack
+comparison of section 2.4 ran on them within ``make signoff`` and passed 43 of
+49 items, failing the model comparison of each scenario at a few ports
+(section 2.5). ``make clock-pair-report``, which ``make signoff`` does not
+run, was run on the same views after the run. The IR drop, the power and the
+block's own worst hold slack are figures of the sign-off of run rel13d. The
+other figures name their run.
 
 2 Views
 =======
@@ -45,8 +52,8 @@ name their run.
 ---------
 
 ``make views`` writes the views below into the ``views/`` folder of the build
-that ``BUILD`` names, from its final database. In run rel12, ``make signoff``
-wrote those of revision 1.2 into ``build/eco2/views/``, 16 files in all, and
+that ``BUILD`` names, from its final database. In run rel13d, ``make signoff``
+wrote those of revision 1.3 into ``build/v13/views/``, 16 files in all, and
 ``make views-check`` reads them back (section 2.5). The layout is built with
 TONE_LANES = 1. Another lane count changes the width of the ``m_det_`` ports
 and needs a layout of its own.
@@ -96,14 +103,16 @@ A model contains the setup and hold of every input against its clock pin, the
 clock-to-output of every output, the insertion delay of each clock tree
 (``min_clock_tree_path`` and ``max_clock_tree_path``) and the capacitance of
 every input. That capacitance lumps the net from the pin to the first cells,
-which is up to 15.4 fF on the west edge (``s_smp_tdata[19]``) and 20.9 fF at
-``scan_en`` (FF models of run rel12).
+which is up to 12.9 fF on the west edge (``s_smp_tdata[4]``) and 4.2 fF at
+``scan_en`` (FF models of run rel13d).
 
 The delay arcs of a model are nominal. The parent applies its own on-chip
 variation to them as to any cell, and its own clock uncertainty to the
 checks. With the 5% derates and the uncertainties of the block's
 constraints, a model gives the same port timing as the flat block within the
-tolerance of section 2.5.
+tolerance of section 2.5 at every port but six. At those the models of run
+rel13d are up to 8.6 ps pessimistic and, at ``m_det_tready``, up to 3.5 ps
+optimistic (section 2.5).
 
 The constant outputs ``s_axil_bresp`` and ``s_axil_rresp`` have no timing
 group, as every AXI4-Lite response is OKAY. Neither model has an arc from
@@ -120,27 +129,27 @@ section (``clk_arrival``, ``aclk_arrival``), and add it to every input delay
 and take it from every output delay. They hold the clocks, uncertainties,
 derates, the driving cell and load of the specification, the mode's case
 analysis and the budgets, and read in any SDC timer. The mean arrivals that
-the hand-off files of run rel12 set are given below.
+the hand-off files of run rel13d set are given below.
 
 ======  ===============  ================  =======
 Corner  clk mean (ps)    aclk mean (ps)    Run
 ======  ===============  ================  =======
-ss      308.7            328.0             rel12
-tt      241.1            248.1             rel12
-ff      205.4            204.1             rel12
+ss      309.8            323.5             rel13d
+tt      241.0            244.1             rel13d
+ff      204.7            200.3             rel13d
 ======  ===============  ================  =======
 
 The sign-off timer takes the arrival at one reference register near the mean,
 whose clock path it derates early and late like any other, and credits with
 the common path where it shares one with the launching register. Timed with
 the hand-off files, the port slacks of the block differ from those under its
-own constraints by -17.6 to +24.0 ps at SS, -12.4 to +17.5 ps at TT and -9.8
-to +14.8 ps at FF (views-check of run rel12, 754 port slacks a scenario, the
-same range in both modes). The worst port slack that a parent sees with the
-hand-off files alone, drivers included, is +52.2 ps of setup at SS
-(``m_fft_tready``) and +22.5 ps of hold at FF (``aresetn``), run rel12.
-views-check fails a negative one. The hand-off files keep the mean, as the
-specification defines the budgets from it.
+own constraints by -23.23 to +23.59 ps at SS, -16.48 to +19.12 ps at TT and
+-9.65 to +15.78 ps at FF (views-check of run rel13d, 754 port slacks a
+scenario, the same range in both modes). The worst port slack that a parent
+sees with the hand-off files alone, drivers included, is +48.8 ps of setup at
+SS (``m_det_tready``) and +34.4 ps of hold at FF (``s_tone_tuser[0]``), run
+rel13d. views-check fails a negative one. The hand-off files keep the mean, as
+the specification defines the budgets from it.
 
 2.5 View check
 --------------
@@ -166,15 +175,50 @@ failing on a bad input. The parts are the following.
 Both sides of the comparison see the same transitions and loads. The
 transitions at the ports are 0 and fall on the first index of the model's
 tables, while the output load of 10 fF falls between two load points of every
-output table, and every value is written to 0.01 ps. The largest difference
-over the six scenarios was 0.73 ps (``s_axil_araddr[7]``, FF, run rel12). The
-tolerance is 2 ps, nearly three times that. The faults that the check must find
-are far larger. The FF model read as the SS one was 332.4 ps off, and a budget
-of ``m_fft_tready`` made 470 ps later gave a port slack of -417.8 ps (``make
-views-check-selftest`` on the views of run rel12 after the run's views-check,
-7 of 7 bad inputs failed). On views of the block
-built before run closing, the func model at SS timed without the derates was 21
-to 31 ps off at every output.
+output table, and every value is written to 0.01 ps. The tolerance is 2 ps.
+
+In run rel13d the check passed 43 of its 49 items and failed the model
+comparison of every scenario. The six ports below are beyond the tolerance in
+at least one scenario. Each figure is the model's slack less the flat
+block's, in ps, so a negative one is pessimistic (the parent sees less slack
+than the block has) and a positive one optimistic.
+
+========================  =====  =======  =======  =======  ========  ========  ========
+Port                      Check  func ss  func tt  func ff  shift ss  shift tt  shift ff
+========================  =====  =======  =======  =======  ========  ========  ========
+``s_axil_awvalid``        hold   0.00     0.00     0.00     -8.63     -5.36     -3.68
+``s_axil_awaddr[4]``      setup  0.00     0.00     0.00     -6.59     -4.12     -2.90
+``s_axil_wstrb[2]``       hold   -5.68    -1.46    -0.23    -5.68     -1.46     -0.23
+``s_axil_awaddr[2]``      setup  0.00     0.00     0.00     -3.98     -0.84     0.00
+``s_axil_awaddr[5]``      hold   0.00     0.00     0.00     -3.31     -0.03     0.00
+``m_det_tready``          setup  0.00     +3.50    +3.07    0.00      +3.50     +3.07
+========================  =====  =======  =======  =======  ========  ========  ========
+
+Every other port is within 0.98 ps (``s_axil_awaddr[11]``, setup at SS). The
+pessimistic differences take slack that the block has and hide no failure.
+The optimistic one is at ``m_det_tready``, whose model setup slack is up to
+3.5 ps more than the flat block's at TT and FF, where the flat slack under the
+hand-off files is still +148.6 ps (TT) and +201.2 ps (FF). A parent that times
+these ports with the models must allow 4 ps at ``m_det_tready`` or time the
+block flat.
+
+The timing sessions that write the models time these paths exactly as the flat
+block does, with the same path and slack, so the difference arises inside the
+model writer of the layout tool. At ``m_det_tready`` the flat worst path runs
+through a chain of the kit's full-adder cells (FAx1), whose SN output is timed
+from their CON output, an output-to-output arc. At the shift-mode AXI4-Lite
+ports the difference disappears when the model is written without the case
+analysis on ``scan_en``. The cause inside the writer is not known. The open
+timer's model writer, tried as a stand-in on func_tt and shift_ss of the
+rel13d block, was far worse, up to 186 ps optimistic with 619 and 581 port
+slacks beyond the tolerance, so the views keep the layout tool's models.
+
+``make views-check-selftest`` was not run on the views of run rel13d. In its
+last run, on the views of run rel12, 7 of 7 bad inputs failed. The FF model
+read as the SS one was 332.4 ps off, and a budget of ``m_fft_tready`` made
+470 ps later gave a port slack of -417.8 ps. On views of the block built
+before run closing, the func model at SS timed without the derates was 21 to
+31 ps off at every output.
 
 3 Outline and pins
 ==================
@@ -193,7 +237,7 @@ SRAM row stands against the north edge of the core.
 Every signal pin is a rectangle of 0.024 um by 0.084 um on the die edge, with
 its long side across the edge. The pins lie in the groups below, with the span
 of each group along its edge, counted from the south-west corner, as the
-abstract of run rel12 gives them. No pin is on the north edge.
+abstract of run rel13d gives them. No pin is on the north edge.
 
 ==========================================  =====  =====  ======  =====================
 Pins                                        Edge   Layer  Count   Span (um)
@@ -212,10 +256,10 @@ Pins                                        Edge   Layer  Count   Span (um)
 ==========================================  =====  =====  ======  =====================
 
 Pins within a group stand on the 0.096 um track pitch or a multiple of it.
-The clock pins are placed by script and do not move between runs. Every other
-pin is placed within its group's range by the pin placer of release 1.0, and
-both ECOs keep it there. The abstract of run rel12 is identical to that of run
-rel11.
+The abstract keeps the pins of revision 1.2. The respin places every signal
+pin where the revision 1.2 final DEF has it, and each of the 384 signal pins
+of the rel13d abstract has the layer and rectangle of that DEF, which run
+rel13d rebuilt.
 
 4 Clocks
 ========
@@ -230,47 +274,50 @@ contains no synchronizer. Let d be the arrival of aclk at its pin less that of
 clk at its pin. A later aclk takes from the setup slack of the paths from aclk
 to clk and from the hold slack of those from clk to aclk, and an earlier one
 from the other two. ``make clock-pair-report`` times the four from the
-hand-off views at SS and FF, and gives the range below (views of run rel12).
+hand-off views at SS and FF, and gives the range below (views of run rel13d).
 
 ======  ==========================  ==========================  ================
 Corner  aclk to clk (setup, hold)   clk to aclk (setup, hold)   d allowed (ps)
 ======  ==========================  ==========================  ================
-ss      +299.0 ps, +110.2 ps        +419.7 ps, +31.2 ps         -110.2 to +31.2
-ff      +565.9 ps, +37.3 ps         +609.4 ps, +12.0 ps         -37.3 to +12.0
+ss      +343.1 ps, +153.1 ps        +419.6 ps, +31.6 ps         -153.1 to +31.6
+ff      +594.8 ps, +51.6 ps         +609.8 ps, +13.5 ps         -51.6 to +13.5
 ======  ==========================  ==========================  ================
 
-The parent must therefore keep d between -37.3 ps and +12.0 ps. In release
+The parent must therefore keep d between -51.6 ps and +13.5 ps. In release
 1.0 the upper end was +1.9 ps, set by the path from the AXI4-Lite register
 ``cfg_iq_gain1`` into the IQ multiplier. Since revision 1.1 the multiplier
 reads the clk copies beside it, and the worst setup path from aclk into clk at
-SS (into ``u_csr.status[1]``) has about 300 ps to spare. The upper end is
+SS (into ``u_csr.status[2]``) has about 340 ps to spare. The upper end is
 therefore set by the hold of the paths from clk into aclk at FF, the worst of
-which ends at the scan input of ``u_csr.s_axil_rdata[29]``. The lower end is
-set by the hold of the paths from aclk into clk at FF, at
-``u_sample_path.copy_nco_limit[9]``.
+which ends at the scan input of ``u_csr.cfg_iq_commit_phase0[13]``. The lower
+end is set by the hold of the paths from aclk into clk at FF, at
+``u_sample_path.copy_nco_limit[18]``.
 
 4.2 Insertion delay
 -------------------
 
 The insertion delay of each tree, from its pin to the register clock pins, is
-given below. The tree figures come from the clock report of the routed
-block of revision 1.2, with the 5% derates and the drivers of the block's
-constraints. The model figures are the nominal range of the model's clock tree
-arcs at a clock transition of 0.
+given below. The clk tree runs through the clock gates, and the insertion and
+skew are counted through them to the registers and SRAM clock pins behind them
+(15,725 registers and 8 SRAM pins on clk, 369 registers on aclk). The tree
+figures come from the clock report of the routed block of revision 1.3, with
+the 5% derates and the drivers of the block's constraints. The model figures
+are the nominal range of the model's clock tree arcs at a clock transition
+of 0.
 
 ========================================  ========  ========  ========  ============
 Figure                                    SS (ps)   TT (ps)   FF (ps)   Run
 ========================================  ========  ========  ========  ============
-clk insertion, latest register            326.5     --        215.7     rel12
-clk skew                                  32.0      --        20.2      rel12
-clk port-register spread                  28.0      --        14.8      rel12
-aclk insertion, latest register           336.0     --        209.6     rel12
-aclk skew                                 10.7      --        7.7       rel12
-aclk port-register spread                 10.7      --        7.7       rel12
-clk model insertion, earliest to latest   278.2     221.5     187.0     rel12
-                                          to 324.9  to 253.5  to 215.5
-aclk model insertion, earliest to latest  309.4     235.6     194.7     rel12
-                                          to 333.6  to 252.9  to 208.5
+clk insertion, latest register            327.3     --        223.2     rel13d
+clk skew                                  37.0      --        29.2      rel13d
+clk port-register spread                  30.8      --        15.4      rel13d
+aclk insertion, latest register           325.2     --        202.3     rel13d
+aclk skew                                 3.0       --        3.4       rel13d
+aclk port-register spread                 3.0       --        3.4       rel13d
+clk model insertion, earliest to latest   272.5     214.8     184.7     rel13d
+                                          to 325.8  to 256.5  to 223.0
+aclk model insertion, earliest to latest  306.2     232.5     191.7     rel13d
+                                          to 322.3  to 244.1  to 200.9
 ========================================  ========  ========  ========  ============
 
 The parent's tree must clock the registers of the block's neighbours at the
@@ -291,22 +338,22 @@ least as strongly as BUFx4_ASAP7_75t_R, and every output sees at most 10 fF.
 
 With the driver taken out and every minimum input delay at 0 from the
 sign-off's reference, no input has a negative hold slack at any corner. The
-smallest is +8.3 ps at FF and +33.2 ps at SS, both from ``aresetn`` into its
-register ``arst`` (run rel12). No input therefore needs the parent to hold
-it past the block's mean arrival. The reports stand in
-``build/views-scratch/input_hold_MODE_CORNER.rpt``.
+smallest is +9.9 ps at FF and +25.7 ps at SS, both from ``s_tone_tuser[12]``
+into a ``bank_pilot`` register of the tone buffer (run rel13d). No input
+therefore needs the parent to hold it past the block's mean arrival. The
+reports stand in ``build/views-scratch/input_hold_MODE_CORNER.rpt``.
 
 5.1 Hold margin at the parent
 -----------------------------
 
 The block has little hold margin of its own. Its worst hold slack at FF, with
-the block timed alone by the sign-off command, is +6.5 ps (run
-rel12). Flat timing of a parent with the block's netlist and SPEF may read
-hold inside the block a few picoseconds worse than the block alone, and a
-difference of 4 to 6 ps was seen on another design on this kit. The parent
-must therefore time hold flat at FF with the block's netlist and SPEF. A path
-that misses must be mended on the parent's side of the port, or a block with
-more hold margin must be asked for.
+the block timed alone by the sign-off command, is +10.6 ps, at the data input
+of an SRAM (run rel13d). Flat timing of a parent with the block's netlist and
+SPEF may read hold inside the block a few picoseconds worse than the block
+alone, and a difference of 4 to 6 ps was seen on another design on this kit.
+The parent must therefore time hold flat at FF with the block's netlist and
+SPEF. A path that misses must be mended on the parent's side of the port, or a
+block with more hold margin must be asked for.
 
 6 Resets
 ========
@@ -339,32 +386,32 @@ logic behind it.
 ----------
 
 Full scan uses 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched
-by location after placement. Each ECO puts its new flops into the chain of the
-nearest flop, ahead of it, with the lengths kept within one flop. Revision 1.1
-added 216 flops and revision 1.2 one (``cut_owed``, in chain 0). The chains
-hold 16,084 scan flops in all, and mix clk and aclk flops. The lengths are
-given below, from the stitching report of run rel12.
+by location after placement. Revision 1.3 is stitched anew, and its chains
+hold 16,094 scan flops in all, which mix clk and aclk flops. The lengths are
+given below, from the stitching report of run rel13d.
 
 =======================  ======  =========
 Chains                   Flops   Inverting
 =======================  ======  =========
-0, 1, 2, 4               1006    no
-all others               1005    yes
+0, 8                     1005    yes
+all others               1006    no
 =======================  ======  =========
 
 Every scan flop gives its scan input inverted at QN, and the chain links QN
 to the next scan input through buffers alone, so a chain of odd length
-inverts. The order of each chain stands in the stitching report
-(``scan_chains.rpt``).
+inverts. The stitching report (``scan_chains.rpt``) gives the length and the
+first and last flop of each chain, and the netlist gives the order.
 
 7.2 Protocol
 ------------
 
 A pattern is loaded and unloaded in shift mode, with ``scan_en`` at 1 and both
 clocks at 100 MHz from one source, edge-aligned. 1,006 shift cycles load or
-unload every chain. Capture is a func-mode cycle with ``scan_en`` at 0. The
-tester's delays are those of the shift-mode constraints, 2.0 ns of the 10 ns
-period on every port, from the mean arrival of the port's clock.
+unload every chain. The test enable of every clock gate is ``scan_en``, so
+every flop and SRAM is clocked in every shift cycle. Capture is a func-mode
+cycle with ``scan_en`` at 0. The tester's delays are those of the shift-mode
+constraints, 2.0 ns of the 10 ns period on every port, from the mean arrival
+of the port's clock.
 
 7.3 Scan enable
 ---------------
@@ -372,14 +419,14 @@ period on every port, from the mean arrival of the port's clock.
 Both modes hold ``scan_en`` by case analysis, so the models have no arc from
 it. Timed in shift mode as data, it reaches the scan flops after the delays
 below, with the slack of a switch between shift edges under the 2.0 ns budget
-(run rel12).
+(run rel13d).
 
 ======  ================  ===============  ==============
 Corner  Delay (ps)        Setup slack      Hold slack
 ======  ================  ===============  ==============
-ss      214.8 to 269.3    7603.4 ps        121.0 ps
-tt      162.1 to 203.0    7695.3 ps        99.3 ps
-ff      130.9 to 163.3    7748.1 ps        83.6 ps
+ss      268.7 to 345.5    7541.0 ps        193.0 ps
+tt      198.1 to 244.6    7651.8 ps        147.1 ps
+ff      157.4 to 194.4    7715.5 ps        118.9 ps
 ======  ================  ===============  ==============
 
 8 Power
@@ -392,8 +439,9 @@ The block has one supply pair, VDD and VSS, and no power domain. Its pins are
 the vertical M9 straps of its grid (specification, section 11.4), which run
 over the whole core. The parent's grid must connect to them with M9 straps
 that overlap them, and the parent routes no wire over the block below M9,
-because M1 to M8 are blocked. The straps of the abstract of run rel12 are
-given below, with x counted from the die's west edge.
+because M1 to M8 are blocked. The straps of the abstract of run rel13d are
+given below, with x counted from the die's west edge. They are those of
+revision 1.2.
 
 =====  ======  =========  ========  =========================  =====================
 Net    Straps  Width      Pitch     Strap k (k = 0 to 15)      Extent
@@ -408,20 +456,22 @@ by half a pitch (10.8 um) from the core's west edge.
 8.2 IR drop
 -----------
 
-The static drop within the block was 2.75% of the supply on VDD
-(19.3 mV at clk_sram_5 (157.68, 226.53)) and 1.87% on VSS (13.1 mV at
-clk_sram_3 (256.824, 226.8)), run rel12. The sign-off fed each rail ideally over its 16 M9
-straps, against the limit of 3% of section 11.4 of the specification. The drop
-in the parent's grid up to the straps adds to it, and only what the worse rail
-leaves below 3% is available for it. The parent must feed the straps along
-their length, or the block's share must be set again at the parent's level.
+The static drop within the block was 1.56% of the supply on VDD (10.9 mV at
+``clkbuf_leaf_4_clk_tap_channel_1_net`` (157.68, 76.95)) and 1.23% on VSS
+(8.61 mV at ``clkbuf_leaf_6_clk_tap_channel_3_net`` (258.768, 70.74)), run
+rel13d. The sign-off fed each rail ideally over its 16 M9 straps, against the
+limit of 3% of section 11.4 of the specification. The drop in the parent's
+grid up to the straps adds to it, and only what the worse rail leaves below 3%
+(1.44% in run rel13d) is available for it. The parent must feed the straps
+along their length, or the block's share must be set again at the parent's
+level.
 
 8.3 Power
 ---------
 
-The block drew 91.5 mW on the testbench's workload at TT (run rel12),
-about 131 mA from VDD at 0.70 V. The figure counts 3 mW for each SRAM,
-which is an estimate (section 9).
+The block drew 51.4 mW on the testbench's workload at TT (run rel13d), about
+73 mA from VDD at 0.70 V. The figure counts 3 mW for each SRAM, which is an
+estimate (section 9).
 
 9 SRAM model and estimates
 ==========================
@@ -457,5 +507,5 @@ The views leave out the following.
 * A parasitic corner of its own for SS, TT or FF, since the kit has one set
   of extraction rules.
 * Any power intent file, since the block has one supply and no domain.
-* The routed DEF, which stays in ``build/eco2/final/`` and which the view check
+* The routed DEF, which stays in ``build/v13/final/`` and which the view check
   reads for the pins.

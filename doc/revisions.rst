@@ -18,9 +18,12 @@ ECO stages are scripts of their own.
 
 Revision 1.1 defined when a configuration write takes effect. Revision 1.2
 changes how the next packet's start ends the loop of the packet before it.
-Each revision rests on one whole sign-off run from a clean checkout, and only
-the sign-off command's verdict SIGNOFF PASS means signed off. Section 6 lists
-the open items and known weaknesses.
+Revision 1.3 has the function of revision 1.2 and gates its clocks to save
+power. It is a respin from synthesis, not an ECO, because gating changes the
+clock tree and most registers, and it keeps the outline, pins, pin order and
+power grid of revision 1.2. Each revision rests on one whole sign-off run from
+a clean checkout, and only the sign-off command's verdict SIGNOFF PASS means
+signed off. Section 7 lists the open items and known weaknesses.
 
 2 Builds and checks
 ===================
@@ -28,35 +31,37 @@ the open items and known weaknesses.
 2.1 Continuous integration
 --------------------------
 
-``make ci`` runs the model tests and the tests of the ECO's netlist
-comparison, the function checks of release 1.0 (lock, design and bench), the
-revision 1.1 sources (``make eco-src``), their model tests and function checks
-(lock, design and bench), the revision 1.2 sources (``make eco2-src``), their
-model tests and function checks (lock, design, bench, coverage and mutants),
-the flow through scan stitching, the equivalence proof of that netlist against
-the RTL, the floorplan and scan checks with their self-tests, the project's
-own checks, and the early sign-off run on the stitched DEF, and ends with a
-line ``N passed, N failed``. The coverage and mutants of release 1.0 and
-revision 1.1 ran in their sign-off runs, and their RTL and testbenches no
-longer change.
+``make ci`` runs the model tests, the tests of the ECO's netlist comparison
+and of the power breakdown, the function checks of release 1.0 and of
+revisions 1.1 and 1.2 (lock, design and bench) on their patched sources, the
+revision 1.3 sources (``make respin-src``), their model tests and function
+checks (lock, design, bench, coverage and mutants), the flow of revision 1.3
+through scan stitching, the equivalence proof of that netlist against the 1.3
+RTL, the floorplan and scan checks with their self-tests, the project's own
+checks on revision 1.3, and the early sign-off run of ``koheru_ptu_1v3`` on
+the stitched DEF, and ends with a line ``N passed, N failed``. The coverage
+and mutants of the earlier revisions ran in their sign-off runs (release,
+rel11 and rel12), and their RTL and testbenches no longer change.
 
 2.2 Sign-off build
 ------------------
 
-``make signoff-1.2`` builds revision 1.2 from a clean checkout, and ``make
-signoff`` ran it in run rel12. It rebuilds the release 1.0 database from
-synthesis to GDS, applies the revision 1.1 patch to a copy of the sources in
-``build/eco/src`` and runs that ECO on the 1.0 database (``make eco
-BUILD=build/eco``), then applies both patches to a copy in
-``build/eco2/src``, synthesizes it, compares it with the 1.1 netlist and runs
-the revision 1.2 ECO on the 1.1 database (``make eco2 BUILD=build/eco2``). It
-builds the GDS, the picture and the hand-off views
-from the 1.2 final database, runs the clock and register-file reports, the
-project's own checks, the floorplan check and views-check on that layout, and
-the whole sign-off of ``signoff/koheru_ptu_1v2.toml``
-(``SIGNOFF_FLAGS=--record`` renews ``runs/signoff.csv``). ``make
-signoff-1.1`` and ``make signoff-1.0`` run the configurations of revision 1.1
-and release 1.0 on their own builds.
+``make signoff`` builds revision 1.3 from a clean checkout (``make
+signoff-1.3``). It rebuilds the release 1.0 database from synthesis to GDS
+and holds its DEF to the digest of run rel12 (``make release-digest``),
+applies the ECOs of revisions 1.1 and 1.2 as ``make signoff-1.2`` does, so
+that the frozen check of revision 1.3 has the revision 1.2 final DEF to
+compare with, and then builds revision 1.3 in ``build/v13`` from a copy of
+the sources with the three patches applied in order. That build is the
+release flow stage by stage, with the settings of
+``flow/settings/revision_1v3`` read after the release's. It builds the GDS,
+the picture and the hand-off views from the 1.3 final database, runs the clock
+and register-file reports, the project's own checks, the floorplan check and
+views-check on that layout, and the whole sign-off of
+``signoff/koheru_ptu_1v3.toml`` (``SIGNOFF_FLAGS=--record`` renews
+``runs/signoff.csv``). ``make signoff-1.2``, ``make signoff-1.1`` and ``make
+signoff-1.0`` run the configurations of the earlier revisions on their own
+builds.
 
 3 Release 1.0
 =============
@@ -213,7 +218,7 @@ What stays open in revision 1.1 is the following.
 * The known limits of section 12 of the specification: the resampler's EVM
   floor, the NCO limit at -40 ppm, register-file bit 15, and an earlier
   packet's update due within one output of the next packet's start (12.7).
-* The open items and known weaknesses of section 6.
+* The open items and known weaknesses of section 7.
 
 5 Revision 1.2
 ==============
@@ -327,18 +332,124 @@ What stays open in revision 1.2 is the following.
 * ``make signoff-1.1`` and ``make signoff-1.0`` were not run again with the
   scripts of revision 1.2. The revision 1.1 layout that those scripts rebuild
   was identical to that of run rel11 in trial eco2-2.
-* The open items and known weaknesses of section 6.
+* The open items and known weaknesses of section 7.
 
-6 Open items and known weaknesses
+6 Revision 1.3
+==============
+
+6.1 Change
+----------
+
+Revision 1.3 gates the clocks of revision 1.2 to save power, with the
+function of revision 1.2 (specification, section 11.5). The eight SRAMs are
+clocked through the wrapper gate by the registered enable that drives their
+``ce_in``, and the RTL gives plain register enables to the pipeline and
+operand registers of the Farrow, the NCO, the IQ corrector, the vectoring
+CORDIC, the least-squares unit, the register-file operands, the loop's
+products and the tone-buffer datapath, which synthesis turns into clock gates
+together with the enables that revision 1.2 already had. Groups under 8 bits
+get no enable, and the registers at the ports get no gate. The locked
+testbench of revision 1.2 passes on the 1.3 RTL, and a throwaway comparison
+that was not kept found every output port equal to revision 1.2's in every
+cycle of its twelve entries.
+
+The power of revision 1.2 was measured first, from the files of run rel12,
+and the goals on power and leakage were committed before the first layout run
+(``runs/power_1v3.rst``). The SRAMs' clock pins drew 25.9 mW at an enable duty
+of 9.5%, the largest share that a design change could reach.
+
+6.2 Respin on the release flow
+------------------------------
+
+Revision 1.3 is a third patch, ``eco/revision_1v3.patch``, applied after the
+two before it to a copy of the sources in ``build/v13/src``. That copy is
+built by the release flow, stage by stage, with ``FLOW_REVISION`` naming the
+folder ``flow/settings/revision_1v3``, whose files each stage reads after the
+release's file of the same name. These settings turn on clock gating in
+synthesis, place every signal pin from ``pins.tcl`` (written by
+``flow/pins_from_def.py`` from the revision 1.2 final DEF), cut the inferred
+gates into leaf clusters of at most 24 registers within 30 um before the
+tree is built, lead the SRAM pins by 20 ps and raise the hold aim. The scan
+swap moves every gate's test enable to ``scan_en``. Without
+``FLOW_REVISION`` the same scripts rebuild the release 1.0 DEF identical to
+run rel12's, which ``make release-digest`` checks in every ``make signoff``.
+The trials that set these are in ``runs/respin_trials.rst``.
+
+6.3 Hand-off
+------------
+
+Revision 1.3 is commit f3d2c2f, tagged ``v1.3``. It rests on run rel13d, one
+``make signoff`` from a clean checkout of that commit with an empty build
+folder (2 h 39 min, ``runs/signoff_rel13d.rst``), whose verdict for the
+configuration ``koheru_ptu_1v3`` was SIGNOFF OPEN. The run rebuilt release 1.0
+and found its DEF identical to run rel12's, applied the ECOs of revisions 1.1
+and 1.2, built revision 1.3 and passed 28 checks, among them timing at every
+corner and mode, IR drop, LVS, gate simulation, the function checks, the
+frozen check against the revision 1.2 final DEF and every goal. Every own
+check, the floorplan check and the clock report passed, and views-check failed
+on 6 of its 49 items. Only SIGNOFF PASS is signed off, so revision 1.3 is a
+hand-off with open items and not a signed-off block. The release bars
+(``signoff run --release``) allow nothing open and were not run. The commits
+after f3d2c2f hold the records of the run and of the runs before it, and the
+gate load query of ``runs/``.
+
+The first whole run of revision 1.3, rel13 (commit 2258673), failed the goal
+on leakage with 1.362 mW, because the tree builder had sized 860 leaf gates
+into SLVT. Commit 0807de6 keeps the gates out of SLVT, and commit f3d2c2f lets
+the floorplan check follow a scan chain through a clock inverter
+(``runs/signoff_rel13.rst``). Run rel13c of f3d2c2f was stopped with the
+machine before its verdict.
+
+The release holds the items below, and ``make signoff`` builds its hand-off
+views from the 1.3 final database.
+
+=================================  ================================================================
+Item                               State in run rel13d
+=================================  ================================================================
+function                           that of revision 1.2, with clock gating (specification,
+                                   section 11.5)
+respin against revision 1.2        frozen check passes: ports, pins, pin order and outline unchanged
+timing, setup and hold             every corner and mode met with the same constraints and no new
+                                   exception, worst +27.8 ps setup (SS), +10.6 ps hold (FF)
+clocks and clock gates             pass; 890 gates, least enable slack +94.4 ps at SS; clk
+                                   insertion 327.3 ps and skew 37.0 ps at SS, through the gates
+electrical, placement, routing     pass, no router violation
+IR drop and power                  1.56% (VDD), 1.23% (VSS), 51.39 mW at TT, leakage 1.218 mW
+LVS, grid, equivalence, rtl        pass, equivalence against the 1.3 synthesis with its gates
+testbench and gate simulation      the locked bench of revision 1.2 passes, 16 of 16, and the
+                                   synthesized and final netlists pass, 24 of 24 (exit3 included)
+coverage and mutants               96.9% lines, 96.3% branches, 27/30 and 20/20
+goals                              power 51.39 of 70 mW, leakage 1.218 of 1.328 mW, latency 33
+                                   cycles, die 79,198 um2, drain and input rate met
+own checks                         every one passes; SLVT 11.6%, utilization 54.1%, scan shift
+                                   through 16 chains
+views-check                        **fails** 6 of 49 items: the models differ from the flat block
+                                   by up to 8.6 ps at six ports (*Koheru-PTU integration*,
+                                   section 2.5)
+drc                                **open**, 42 M4.S.2 markers at the SRAM pin edges
+                                   (``signoff/pending``, a fault of the check), ``make macro-drc``
+                                   stands in and passes
+=================================  ================================================================
+
+What stays open in revision 1.3 is the following.
+
+* The pending ``drc`` row above.
+* views-check on the timing models (section 7).
+* ``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0`` were not
+  run with the scripts of revision 1.3. Their builds were rebuilt by run rel13d,
+  with the release 1.0 DEF identical to run rel12's.
+* The open items and known weaknesses of section 7.
+
+7 Open items and known weaknesses
 =================================
 
 The open items and known weaknesses are listed below. Each stands also in
 ``signoff/pending``, the specification's known limits (section 12),
 ``tb/README.rst`` or the run records.
 
-* The static IR drop of 2.75% (run rel12) leaves 0.25% of the supply to the
+* The static IR drop of 1.56% (run rel13d) leaves 1.44% of the supply to the
   parent's grid up to the M9 straps (*Koheru-PTU integration*, section 8.2).
-* The worst hold slack at FF is +6.5 ps (run rel12). Flat timing at a parent
+* The worst hold slack at FF is +10.6 ps (run rel13d). Flat timing at a parent
   can read hold inside a block a few picoseconds worse than the block alone,
   so the parent must time hold flat (*Koheru-PTU integration*, section 5.1).
 * The sign-off's ``drc`` counts M4.S.2 markers between two shapes of the kit's
@@ -346,8 +457,9 @@ The open items and known weaknesses are listed below. Each stands also in
   track, 23 pins in each macro. The block cannot change them without editing
   the kit's macro or hiding its metal, so the item stays in
   ``signoff/pending`` as a fault of the check. It was tried again on the
-  revision 1.1 layout (run drc-retry, the same 38 markers) and on the revision
-  1.2 layout in run rel12. The project's own check ``make macro-drc`` stands in
+  revision 1.1 layout (run drc-retry, the same 38 markers), on the revision
+  1.2 layout in run rel12 and on the revision 1.3 layout in run rel13d, where
+  the deck's windows held 42 markers, every one at an SRAM pin edge. The project's own check ``make macro-drc`` stands in
   for it. It applies M4.S.2 and M4.W.5 to every M4 shape of the die and leaves
   out only pairs of the abstract's own shapes (``runs/drc_sram_pins.rst``).
   The drc check judges 161 of the die's 805 windows, which it draws.
@@ -361,7 +473,17 @@ The open items and known weaknesses are listed below. Each stands also in
   (``ptu_cordic_vec.sv`` line 84), the second term of ``room_flip``
   (``ptu_tone_buf.sv``), since no write queue holds more than one entry below
   three lanes, and an SRAM read capture while idle (``ptu_sram_2048x39.sv``
-  line 59). Each passed the whole bench when applied by hand.
+  line 59). Each passed the whole bench when applied by hand. On the revision
+  1.3 RTL (runs fn-1v3 and rel13d) the sign-off proved 2 of the 30 drawn
+  mutants equivalent (an SRAM wrapper's ``enable_q`` held at 1, and a bit of
+  the loop's ``applied`` count) and 3 of the control mutants (among them
+  ``pilot_stage[7]`` held at 1, a new enable). Three survived: the term of
+  ``room_flip`` and the CORDIC's fold flag at an in-phase input of 0
+  (``ptu_cordic_vec.sv`` line 88) as before, and a Farrow mutant that inverts
+  bit 5 of ``h3_low`` under ``stage_load[3]`` (``ptu_farrow.sv`` line 244),
+  which changes an output only where bits 6 to 15 carry into bit 16. The
+  Farrow survivor was not proved equivalent, and the testbench is locked, so
+  it stays a listed survivor without a better test.
 * The pulse_sweep run places every pulse one edge before E_K, and each packet
   has one tracked symbol, so a pulse several pairs before pair K, and two owed
   updates of which the second is still in its fit at the pulse, are not run.
@@ -400,8 +522,22 @@ The open items and known weaknesses are listed below. Each stands also in
 * The edit stage of the ECOs gained hold repair in shift mode with revision
   1.2, and so runs it for revision 1.1 as well. The 1.1 layout rebuilt with it
   is identical to that of run rel11 (trial eco2-2).
-* The rtl check proved 14,414 of 16,084 registers' next states and rests the
-  rest on random runs (run rel12).
+* The rtl check proved 14,500 of 16,102 registers' next states and rests the
+  rest on random runs (run rel13d).
+* views-check fails on the views of revision 1.3 (run rel13d). At six ports
+  the timing models differ from the flat block by more than the 2 ps
+  tolerance, up to 8.6 ps pessimistic and, at ``m_det_tready`` at TT and FF,
+  3.5 ps optimistic. The sessions that write the models time those paths as
+  the flat block does, so the difference arises inside the model writer, whose
+  cause was not found. The open timer's writer was worse by far
+  (``runs/signoff_rel13d.rst``, section 4). ``make views-check-selftest`` was
+  not run on the rel13d views.
+* Of the 890 clock gates of revision 1.3, 280 drive fewer than 8 registers and
+  75 drive one, where the tree stage cut the registers of one enable into
+  clusters by place. The minimum group width of the specification (section
+  11.5) holds for each enable, not for each cluster.
+* ``runs/gate_loads.py``, which shows that no inferred gate drives a buffer,
+  ran on the rel13d DEF after the run and is not part of ``make signoff``.
 * The revision 1.1 ECO joined its 216 flops to the nearest leaf nets of their
   trees, which raised the clk skew from 24.4 to 32.0 ps and the aclk skew from
   2.6 to 10.7 ps at SS (runs release and rel11), within the specification's
