@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk -- scan shift, four-state, Vt share and utilization checks
+# checks.mk -- scan shift, four-state, Farrow, Vt share and utilization checks
 # ----------------------------------------------------------------------------
 
 include tools/sim.mk
@@ -18,7 +18,7 @@ CHECK_STAGE   ?= $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(B
 CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).v
 CHECK_DEF     ?= $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 
-.PHONY: own-checks checks-selftest scan-shift four-state vt-share utilization
+.PHONY: own-checks checks-selftest scan-shift four-state farrow-carry vt-share utilization
 
 own-checks:
 	@failed=0; \
@@ -72,6 +72,42 @@ four-state:
 	$(call run_simulation,$(FOUR_STATE_DIR)/files.f,four_state_tb,,$(FOUR_STATE_DIR))
 	@$(PYTHON) checks/four_state.py verdict --log $(FOUR_STATE_DIR)/sim.log --status $(FOUR_STATE_DIR)/sim.status \
 	    --label $(dir $(firstword $(FOUR_STATE_RTL))) --seconds $$(cat $(FOUR_STATE_DIR)/sim.time)
+
+# ----------------------------------------------------------------------------
+# Farrow rounding carry
+# ----------------------------------------------------------------------------
+
+FARROW_CARRY_DIR  ?= $(CHECKS)/farrow_carry
+FARROW_CARRY_RTL  ?= $(RESPIN_BUILD)/src/rtl
+FARROW_CARRY_CASE := tests/cases/farrow_carry
+FARROW_CARRY_DATA := pairs.hex outputs.hex
+
+# The vectors are made again from the model first, and must equal those of
+# the case. The verdict needs the simulator's exit 0 and its one PASS line.
+farrow-carry:
+	@rm -rf $(FARROW_CARRY_DIR) && mkdir -p $(FARROW_CARRY_DIR)
+	@test -f $(FARROW_CARRY_RTL)/ptu_farrow.sv || \
+	    { echo "CHECK farrow-carry FAIL no $(FARROW_CARRY_RTL)/ptu_farrow.sv (make respin-src)"; exit 1; }
+	@$(PYTHON) tests/gen_farrow_carry.py --out $(FARROW_CARRY_DIR)/vectors > $(FARROW_CARRY_DIR)/vectors.log 2>&1 || \
+	    { tail -n 5 $(FARROW_CARRY_DIR)/vectors.log; echo "CHECK farrow-carry FAIL no vectors from the model"; exit 1; }
+	@for data in $(FARROW_CARRY_DATA); do \
+	    cmp -s $(FARROW_CARRY_DIR)/vectors/$$data $(FARROW_CARRY_CASE)/$$data || \
+	        { echo "CHECK farrow-carry FAIL $(FARROW_CARRY_CASE)/$$data differs from the model"; exit 1; }; \
+	done
+	@printf '%s\n' $(abspath $(FARROW_CARRY_RTL)/ptu_farrow.sv tests/farrow_carry_tb.sv) > $(FARROW_CARRY_DIR)/files.f
+	$(call run_simulation,$(FARROW_CARRY_DIR)/files.f,farrow_carry_tb,+vectors=$(abspath $(FARROW_CARRY_CASE)),$(FARROW_CARRY_DIR))
+	@cd $(FARROW_CARRY_DIR); where="$(FARROW_CARRY_RTL), $$(cat sim.time 2>/dev/null || echo ?) s"; \
+	if [ ! -s sim.log ]; then echo "CHECK farrow-carry FAIL no simulation log ($$where)"; exit 1; fi; \
+	status=$$(cat sim.status 2>/dev/null || echo none); \
+	passes=$$(grep -c -E '^FARROW-CARRY PASS [1-9][0-9]* vectors$$' sim.log); \
+	failure=$$(grep -m 1 '^FARROW-CARRY FAIL' sim.log); \
+	if [ "$$status" = 0 ] && [ "$$passes" = 1 ] && [ -z "$$failure" ]; then \
+	    echo "CHECK farrow-carry PASS $$(grep -E '^FARROW-CARRY PASS' sim.log | cut -d ' ' -f 3-) ($$where)"; \
+	else \
+	    grep '^output ' sim.log | head -n 8; \
+	    echo "CHECK farrow-carry FAIL $${failure#FARROW-CARRY FAIL }$${failure:+, }simulator exit $$status, $$passes PASS lines ($$where)"; \
+	    exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Vt share and utilization

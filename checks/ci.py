@@ -10,7 +10,6 @@ import time
 from pathlib import Path
 
 SIGNOFF = "signoff run signoff/koheru_ptu.toml"
-SIGNOFF_1V1 = "signoff run signoff/koheru_ptu_1v1.toml"
 SIGNOFF_1V2 = "signoff run signoff/koheru_ptu_1v2.toml"
 SIGNOFF_1V3 = "signoff run signoff/koheru_ptu_1v3.toml"
 RESPIN = "BUILD=build/v13"
@@ -20,20 +19,20 @@ EARLY_DEF = "build/v13/scan_stitch/koheru_ptu.def"
 # of the earlier revisions ran in their sign-off runs, and their RTL and
 # testbenches no longer change, so CI runs them on the revision 1.3 sources
 # alone. The model tests of revision 1.2 are those of revision 1.3, whose
-# patch changes RTL alone, and those of revision 1.1 ran in its sign-off run.
-# The flow and its proofs run on revision 1.3.
+# patch changes RTL alone, and those of release 1.0 and revision 1.1 ran in
+# their sign-off runs, as did the function checks of revision 1.1, whose
+# patch is locked. The function checks of release 1.0 and revision 1.2 stay,
+# since every later revision patches their sources. The flow and its proofs
+# run on revision 1.3.
 STEPS = [
-    ("model", "python3 -m pytest -q tests", 600, "exit"),
     ("function", f"{SIGNOFF} --only lock,design,bench --out build/signoff/ci-function -j 8",
-     3600, "signoff"),
-    ("source-1.1", "make eco-src", 300, "exit"),
-    ("function-1.1", f"{SIGNOFF_1V1} --only lock,design,bench --out build/signoff/ci-function-1v1 -j 8",
      3600, "signoff"),
     ("source-1.2", "make eco2-src", 300, "exit"),
     ("function-1.2", f"{SIGNOFF_1V2} --only lock,design,bench --out build/signoff/ci-function-1v2 -j 8",
      3600, "signoff"),
     ("source-1.3", "make respin-src", 300, "exit"),
     ("model-1.3", "cd build/v13/src && python3 -m pytest -q tests", 600, "exit"),
+    ("farrow-carry", f"make farrow-carry {RESPIN}", 300, "exit"),
     ("function-1.3", f"{SIGNOFF_1V3} --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-1v3 -j 8",
      3600, "signoff"),
     ("flow", f"make ci-flow {RESPIN}", 3600, "exit"),
