@@ -31,17 +31,25 @@ signed off. Section 7 lists the open items and known weaknesses.
 2.1 Continuous integration
 --------------------------
 
-``make ci`` runs the model tests, the tests of the ECO's netlist comparison
-and of the power breakdown, the function checks of release 1.0 and of
-revisions 1.1 and 1.2 (lock, design and bench) on their patched sources, the
-revision 1.3 sources (``make respin-src``), their model tests and function
-checks (lock, design, bench, coverage and mutants), the flow of revision 1.3
-through scan stitching, the equivalence proof of that netlist against the 1.3
-RTL, the floorplan and scan checks with their self-tests, the project's own
-checks on revision 1.3, and the early sign-off run of ``koheru_ptu_1v3`` on
-the stitched DEF, and ends with a line ``N passed, N failed``. The coverage
-and mutants of the earlier revisions ran in their sign-off runs (release,
-rel11 and rel12), and their RTL and testbenches no longer change.
+``make ci`` runs the function checks of release 1.0 and of revision 1.2
+(lock, design and bench) on their sources, the revision 1.3 sources (``make
+respin-src``) with their model tests, the tests of the ECO's netlist
+comparison and of the power breakdown, the Farrow carry test (``make
+farrow-carry``) and the function checks (lock, design, bench, coverage and
+mutants), the flow of revision 1.3 through scan stitching, the equivalence
+proof of that netlist against the 1.3 RTL, the floorplan and scan checks with
+their self-tests, the project's own checks on revision 1.3, and the early
+sign-off run of ``koheru_ptu_1v3`` on the stitched DEF, and ends with a line
+``N passed, N failed``. The coverage and mutants of the earlier revisions, the
+model tests of release 1.0 and revision 1.1, and the function checks of
+revision 1.1 ran in their sign-off runs (release, rel11 and rel12), and their
+RTL, model and testbenches no longer change.
+
+The Farrow carry test drives ``ptu_farrow`` alone with vectors from the model
+at the two rounding residues where bit 5 of ``h3_low`` reaches bit 16
+(``tests/cases/farrow_carry/README.rst``). It fails on the Farrow mutant that
+the sign-off's mutants check leaves alive, which the locked testbench cannot
+kill.
 
 2.2 Sign-off build
 ------------------
@@ -481,9 +489,10 @@ The open items and known weaknesses are listed below. Each stands also in
   ``room_flip`` and the CORDIC's fold flag at an in-phase input of 0
   (``ptu_cordic_vec.sv`` line 88) as before, and a Farrow mutant that inverts
   bit 5 of ``h3_low`` under ``stage_load[3]`` (``ptu_farrow.sv`` line 244),
-  which changes an output only where bits 6 to 15 carry into bit 16. The
-  Farrow survivor was not proved equivalent, and the testbench is locked, so
-  it stays a listed survivor without a better test.
+  which changes an output only at two residues of h3 mu where bit 5 reaches
+  bit 16. The Farrow survivor was not proved equivalent. The locked testbench
+  cannot take a better test, so the Farrow carry test of CI (section 2.1)
+  kills it outside the bench, and the sign-off still counts it as a survivor.
 * The pulse_sweep run places every pulse one edge before E_K, and each packet
   has one tracked symbol, so a pulse several pairs before pair K, and two owed
   updates of which the second is still in its fit at the pulse, are not run.
