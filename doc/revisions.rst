@@ -43,7 +43,9 @@ sign-off run of ``koheru_ptu_1v3`` on the stitched DEF, and ends with a line
 ``N passed, N failed``. The coverage and mutants of the earlier revisions, the
 model tests of release 1.0 and revision 1.1, and the function checks of
 revision 1.1 ran in their sign-off runs (release, rel11 and rel12), and their
-RTL, model and testbenches no longer change.
+RTL, model and testbenches no longer change. In run ci13c, a fresh clone
+with an empty home folder on an otherwise idle machine, ``.ci/run`` took
+1,123 s and passed 12 of 12 steps.
 
 The Farrow carry test drives ``ptu_farrow`` alone with vectors from the model
 at the two rounding residues where bit 5 of ``h3_low`` reaches bit 16
