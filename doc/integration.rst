@@ -206,9 +206,11 @@ The timing sessions that write the models time these paths exactly as the flat
 block does, with the same path and slack, so the difference arises inside the
 model writer of the layout tool. At ``m_det_tready`` the flat worst path runs
 through a chain of the kit's full-adder cells (FAx1), whose SN output is timed
-from their CON output, an output-to-output arc. At the shift-mode AXI4-Lite
-ports the difference disappears when the model is written without the case
-analysis on ``scan_en``. The cause inside the writer is not known. The open
+from their CON output, an output-to-output arc, and the writer leaves that arc
+out: timed flat with it disabled, the port's setup slack equals the model's
+within 0.03 ps. At the shift-mode AXI4-Lite ports the difference disappears
+when the model is written without the case analysis on ``scan_en``. The cause
+at the AXI4-Lite ports is not known. The open
 timer's model writer, tried as a stand-in on func_tt and shift_ss of the
 rel13d block, was far worse, up to 186 ps optimistic with 619 and 581 port
 slacks beyond the tolerance, so the views keep the layout tool's models.

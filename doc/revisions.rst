@@ -539,8 +539,9 @@ The open items and known weaknesses are listed below. Each stands also in
   the timing models differ from the flat block by more than the 2 ps
   tolerance, up to 8.6 ps pessimistic and, at ``m_det_tready`` at TT and FF,
   3.5 ps optimistic. The sessions that write the models time those paths as
-  the flat block does, so the difference arises inside the model writer, whose
-  cause was not found. The open timer's writer was worse by far
+  the flat block does, so the difference arises inside the model writer. At
+  ``m_det_tready`` the writer leaves out the full adders' arcs from CON to SN,
+  and at the AXI4-Lite ports the cause was not found. The open timer's writer was worse by far
   (``runs/signoff_rel13d.rst``, section 4). ``make views-check-selftest`` was
   not run on the rel13d views.
 * Of the 890 clock gates of revision 1.3, 280 drive fewer than 8 registers and

@@ -53,6 +53,6 @@ ci13,2026-12-21,d60fd73,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,
 rel13,2026-12-21,2258673,signoff (whole run),15.5,0,7.7,0,38 (M4.S.2 pending),14751,93406,"make signoff of revision 1.3 from a clean checkout under sign-off 1.6d (make stopped by mistake 2 h 34 min in, the sign-off command ran to its end); SIGNOFF FAIL for koheru_ptu_1v3 on the leakage goal alone (1.3618 mW against 1.328), drc open on the pending M4.S.2 row, 30 other checks pass; power 52.87 mW; own checks 5 of 5; floorplan check failed on a clock inverter in scan chain 3 (tracer fixed in f3d2c2f)"
 rel13c,2026-12-21,f3d2c2f,own checks (sign-off cut off),,,,,,,,"make signoff with the clock gates out of SLVT; own checks passed (SLVT 11.6%); stopped with the machine while the sign-off command ran, no verdict"
 rel13d,2026-12-21,f3d2c2f,signoff (whole run),27.8,0,10.6,0,42 (M4.S.2 pending),14637.8,93133,"make signoff of revision 1.3 from a clean checkout in 9527 s under sign-off 1.6d: 1.0 rebuilt (DEF identical to rel12), both ECOs applied, 1.3 built; SIGNOFF OPEN for koheru_ptu_1v3 with drc open on the pending M4.S.2 row alone (42 markers, all at SRAM pin edges); 28 checks pass, goals pass with 51.39 mW and leakage 1.2184 mW; frozen 4 of 4; own checks 5 of 5, floorplan check and clock report pass; views-check fails 6 of 49 items (timing model against flat block beyond 2 ps at 6 ports); make exit 2"
-views-diag,2026-12-21,f3d2c2f views of run rel13d,timing model sessions by hand,,,,,,,,"model writer sessions time the failing ports as the flat block does; without set_case_analysis the shift SS hold of s_axil_awvalid matches (202.95 ps against 211.58); the open timer's model writer differs by up to 186 ps at 619 and 581 port slacks (func TT, shift SS); cause inside the writer not found (runs/signoff_rel13d.rst, section 4)"
+views-diag,2026-12-21,f3d2c2f views of run rel13d,timing model sessions by hand,,,,,,,,"model writer sessions time the failing ports as the flat block does; without set_case_analysis the shift SS hold of s_axil_awvalid matches (202.95 ps against 211.58); the open timer's model writer differs by up to 186 ps at 619 and 581 port slacks (func TT, shift SS); with the full adders' CON to SN arcs disabled the flat setup slack of m_det_tready at TT equals the model's within 0.03 ps, so the writer leaves those arcs out; the AXI4-Lite cause not found (runs/signoff_rel13d.rst, section 4)"
 ci13b,2026-12-21,36d599d,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,"14 passed and 0 failed in 1345 s while the end of run rel13d and the model-writer trials shared the machine (1329 s of steps, function-1.3 498 s, early 318 s); the model tests of release 1.0 and the function checks of revision 1.1 left CI after it"
 ci13c,2026-12-21,369434e,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,"12 passed and 0 failed in 1123 s on an otherwise idle machine (1114 s of steps): function-1.3 with coverage and mutants 487 s, early sign-off 278 s, farrow-carry 1.8 s"

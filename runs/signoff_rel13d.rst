@@ -191,12 +191,16 @@ The following was run by hand on the rel13d views to find the cause.
 * The flat worst path of ``m_det_tready`` runs through a chain of the kit's
   full adders, whose SN output is timed from their CON output. The timer warns
   at every read of the kit's Liberty that such a timing group starts at an
-  output pin.
+  output pin. With the arcs from CON to SN disabled, the flat setup slack of
+  ``m_det_tready`` at TT (OpenSTA, hand-off constraints without drivers) was
+  +152.74 ps for a falling and +153.93 ps for a rising input, against the
+  model's +152.77 and +153.93 ps. The model writer therefore leaves those arcs
+  out. The AXI4-Lite paths pass no full adder.
 * The open timer's model writer, tried as a stand-in on func TT and shift SS,
   gave models that differed by up to 186 ps at 619 and 581 port slacks, so the
   layout tool's models stay.
 
-The cause inside the model writer is not known, and the tolerance was not
+The cause at the AXI4-Lite ports is not known, and the tolerance was not
 changed. views-check stays failing on revision 1.3, and the integration notes
 state the differences (*Koheru-PTU integration*, section 2.5).
 
