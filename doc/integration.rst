@@ -215,10 +215,10 @@ timer's model writer, tried as a stand-in on func_tt and shift_ss of the
 rel13d block, was far worse, up to 186 ps optimistic with 619 and 581 port
 slacks beyond the tolerance, so the views keep the layout tool's models.
 
-``make views-check-selftest`` was not run on the views of run rel13d. In its
-last run, on the views of run rel12, 7 of 7 bad inputs failed. The FF model
-read as the SS one was 332.4 ps off, and a budget of ``m_fft_tready`` made
-470 ps later gave a port slack of -417.8 ps. On views of the block built
+``make views-check-selftest`` ran on the views of run rel13d after the run,
+and 7 of 7 bad inputs failed. The FF model read as the SS one was 330.7 ps off
+(``s_axil_wready``), and a budget of ``m_fft_tready`` made 470 ps later gave a
+port slack of -357.8 ps. On views of the block built
 before run closing, the func model at SS timed without the derates was 21 to
 31 ps off at every output.
 

@@ -542,8 +542,8 @@ The open items and known weaknesses are listed below. Each stands also in
   the flat block does, so the difference arises inside the model writer. At
   ``m_det_tready`` the writer leaves out the full adders' arcs from CON to SN,
   and at the AXI4-Lite ports the cause was not found. The open timer's writer was worse by far
-  (``runs/signoff_rel13d.rst``, section 4). ``make views-check-selftest`` was
-  not run on the rel13d views.
+  (``runs/signoff_rel13d.rst``, section 4). ``make views-check-selftest``,
+  run on the rel13d views after the run, passed 7 of 7.
 * Of the 890 clock gates of revision 1.3, 280 drive fewer than 8 registers and
   75 drive one, where the tree stage cut the registers of one enable into
   clusters by place. The minimum group width of the specification (section

@@ -56,3 +56,4 @@ rel13d,2026-12-21,f3d2c2f,signoff (whole run),27.8,0,10.6,0,42 (M4.S.2 pending),
 views-diag,2026-12-21,f3d2c2f views of run rel13d,timing model sessions by hand,,,,,,,,"model writer sessions time the failing ports as the flat block does; without set_case_analysis the shift SS hold of s_axil_awvalid matches (202.95 ps against 211.58); the open timer's model writer differs by up to 186 ps at 619 and 581 port slacks (func TT, shift SS); with the full adders' CON to SN arcs disabled the flat setup slack of m_det_tready at TT equals the model's within 0.03 ps, so the writer leaves those arcs out; the AXI4-Lite cause not found (runs/signoff_rel13d.rst, section 4)"
 ci13b,2026-12-21,36d599d,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,"14 passed and 0 failed in 1345 s while the end of run rel13d and the model-writer trials shared the machine (1329 s of steps, function-1.3 498 s, early 318 s); the model tests of release 1.0 and the function checks of revision 1.1 left CI after it"
 ci13c,2026-12-21,369434e,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,"12 passed and 0 failed in 1123 s on an otherwise idle machine (1114 s of steps): function-1.3 with coverage and mutants 487 s, early sign-off 278 s, farrow-carry 1.8 s"
+vcst-rel13d,2026-12-21,f3d2c2f views of run rel13d,views-check-selftest,,,,,,,,"7 of 7 bad inputs fail on the rel13d views in 150 s: FF model read as SS 330.7 ps off, m_fft_tready budget 470 ps late gives -357.8 ps"

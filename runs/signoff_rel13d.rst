@@ -219,8 +219,10 @@ were cut by place.
 6 What was not run
 ==================
 
-* ``make views-check-selftest`` was not run on the rel13d views. Its last run
-  was on the views of run rel12.
+* ``make views-check-selftest`` is not part of ``make signoff``. Run on the
+  rel13d views after the run, it passed 7 of 7: every bad input failed, the FF
+  model read as the SS one 330.7 ps off and a budget of ``m_fft_tready`` made
+  470 ps later with a port slack of -357.8 ps.
 * ``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0`` were not
   run with the scripts of revision 1.3. The builds that they use (release 1.0
   and both ECOs) were rebuilt in this run, and the release 1.0 DEF was identical
