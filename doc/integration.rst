@@ -24,9 +24,11 @@ synthesized, placed and routed again by the release flow with the settings of
 ``flow/settings/revision_1v3`` (*Koheru-PTU revisions*, section 6.2). It keeps
 the abstract of revision 1.2: the outline, the signal pins with their layers,
 shapes and order, and the M9 supply straps. The pins are placed from the
-revision 1.2 final DEF. The clock tree, the scan chains, the hand-off figures
-and the timing models are new. The frozen check of run rel13d against the
-revision 1.2 final DEF passed 4 of 4 items.
+revision 1.2 final DEF, and the straps come unchanged from the grid script of
+revision 1.2. The clock tree, the scan chains, the hand-off figures and the
+timing models are new. The frozen check of run rel13d against the revision 1.2
+final DEF, which compares the ports, pins, pin order and outline but not the
+straps, passed 4 of 4 items.
 
 Synthesis inferred 563 clock gates for 11,145 register bits, and the clock
 tree stage cut them into 865 leaf gates of at most 24 registers within 30 um,
@@ -368,9 +370,10 @@ outcome below (specification, section 2.3).
 Reset        Clock  Outcome when asserted alone
 ===========  =====  =====================================================================
 ``rst_n``    clk    stream ports stop accepting and offering, datapaths, tone buffer,
-                    estimator, loop and status bits are cleared, SRAM contents and the
-                    configuration registers are kept, the packet configuration copies
-                    follow the registers, and AXI4-Lite continues
+                    estimator, loop and status bits are cleared, SRAM contents, the
+                    pilot register file and the configuration registers are kept, the
+                    packet configuration copies follow the registers, and AXI4-Lite
+                    continues
 ``aresetn``  aclk   AXI4-Lite ports stop accepting, every configuration register and the
                     committed IQ set return to their reset values, the running packet
                     keeps its copied configuration, and the next packet's capture takes

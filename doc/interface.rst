@@ -114,9 +114,9 @@ bits, so an address that is not a multiple of 4 is unmapped. Bits not listed rea
 Configuration registers take effect at a packet boundary, given below the table
 (specification, section 8.3).
 
-=======  ==============  ====  =======  ============  ==============================================
+=======  ==============  ====  =======  ============  ====================================================
 Offset   Name            Type  Bits     Reset         Content
-=======  ==============  ====  =======  ============  ==============================================
+=======  ==============  ====  =======  ============  ====================================================
 0x000    ID              RO    31:0     0x4B505455    block identifier
 0x004    CONFIG          RO    1:0      TONE_LANES    lane count
 0x008    STATUS          RW1C  0        0             TONE_ORDER: a tone beat broke the order
@@ -126,7 +126,7 @@ Offset   Name            Type  Bits     Reset         Content
                                31:16    0x0000        P_0, phase coefficient of chain 0, signed, 2^-14
 0x014    IQ1             RW    15:0     0x4000        G_1
                                31:16    0x0000        P_1
-0x020    SYMBOL_LENGTH   RW    12:0     4352          L, samples a symbol including the guard
+0x020    SYMBOL_LENGTH   RW    12:0     4352          L, samples a symbol including the guard, never 0
 0x024    UPDATE_DELAY    RW    2:0      3             D, symbols from estimate to update (1 to 7)
 0x028    PILOT_MEAN      RW    11:0     0             M, signed mean pilot subcarrier
 0x02C    LSQ_SLOPE_GAIN  RW    19:0     51445         round(2^43 / Σ (m - M)^2), unsigned
@@ -135,11 +135,11 @@ Offset   Name            Type  Bits     Reset         Content
                                31:16    0             CFO_KI, signed
 0x038    SFO_GAIN        RW    15:0     0             SFO_KP, signed
                                31:16    0             SFO_KI, signed
-0x03C    NCO_LIMIT       RW    23:0     3221225       40 ppm of a 6 GHz carrier as an NCO word
-0x040    SFO_RATIO       RW    15:0     1311          round(2^16 · 120 MHz / f_c), 6 GHz
-0x044    NCO_WORD        RO    31:0     0             w in force for the latest output
-0x048    FARROW_STEP     RO    31:0     0x60000000    step in force for the latest output
-=======  ==============  ====  =======  ============  ==============================================
+0x03C    NCO_LIMIT       RW    23:0     3221225       40 ppm of a 6 GHz carrier as an NCO word, unsigned
+0x040    SFO_RATIO       RW    15:0     1311          round(2^16 · 120 MHz / f_c), 6 GHz, unsigned
+0x044    NCO_WORD        RO    31:0     0             w in force for the output formed last
+0x048    FARROW_STEP     RO    31:0     0x60000000    step in force for the output formed last
+=======  ==============  ====  =======  ============  ====================================================
 
 STATUS, NCO_WORD and FARROW_STEP are held in clk. They take the reset values
 above on a clk reset and keep their values through an aclk reset. A write of 1
@@ -148,6 +148,10 @@ clk edge after an order error is accepted on ``s_tone_`` and two edges after a
 wrong-chain beat is accepted on ``s_smp_``. The clear acts at the first clk edge
 after the aclk edge that accepts the write, and a set at that edge wins
 (specification, section 8.4).
+
+NCO_WORD and FARROW_STEP hold w and step of the output formed last, which can
+still wait in the block's output queue. At output 0 of a packet both keep the
+values of the output before.
 
 A write that leaves UPDATE_DELAY at 0 is stored as 1, so the register reads back
 1 to 7 and the FFT-bound stream never waits for an update that cannot arrive

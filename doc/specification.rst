@@ -87,10 +87,16 @@ A reset of clk alone has the following outcome.
   cycle after the edge that samples it high. A transfer offered in that cycle
   waits and is accepted in a later cycle.
 * The datapaths, the tone buffer's pointers and queues, the estimator, the loop
-  and the status bits are cleared. The SRAM contents are not cleared.
+  and the status bits are cleared. The SRAM contents and the pilot register file
+  are not cleared.
 * The time-domain path restarts as after a packet start with a zero NCO word and
   the nominal Farrow step, at the first sample pair accepted after the reset,
-  without a start mark (section 5.4).
+  without a start mark (section 5.4). The restart is not a packet. The loop keeps
+  (0, STEP_NOMINAL), waits for no update and applies none until the next
+  packet's output 0.
+* A pulse of ``sb_pkt_start`` that is sampled at any edge from the one that
+  samples ``rst_n`` low to the one that samples it high is lost. A pulse sampled
+  at a later edge is taken.
 * The tone side waits for a beat with index 0 (section 6.4). Tones pass
   uncorrected until the next start mark.
 * The configuration registers keep their values, and AXI4-Lite accesses continue.
@@ -222,7 +228,8 @@ expected one is dropped and sets ``STATUS.SAMPLE_ORDER``. Pair n is the n-th pai
 accepted since the clk reset, counted from 0.
 
 ``s_smp_tready`` stays 1 at four beats in five cycles as long as
-``m_fft_tready`` is 1 and no late-estimate hold is in force (section 7.3).
+``m_fft_tready`` is 1, no late-estimate hold is in force (section 7.3) and
+successive pulses of ``sb_pkt_start`` are at least 6 cycles apart (section 5.4).
 
 5.2 IQ corrector
 ----------------
@@ -269,8 +276,9 @@ After a clk reset p_0 = 0.
 ``sb_pkt_start`` is a one-cycle pulse with ``sb_cfo`` (signed 24 bits, an NCO word
 in 2^-32 turn a sample) and ``sb_nsym`` (unsigned 12 bits, the symbols of the
 packet including its reference symbol, or 0 when not known). The first chain-0
-beat accepted in the cycle of the pulse or later marks pair K, the packet's
-first input pair. A later pulse before that beat replaces the earlier one.
+beat used (not dropped, section 5.1) in the cycle of the pulse or later marks
+pair K, the packet's first input pair. A later pulse before that beat replaces
+the earlier one.
 
 The clk rising edge that accepts the chain-0 beat of pair K is called E_K. The
 block registers that beat at E_K and forms the packet mark from registers in the
@@ -324,10 +332,13 @@ The rules of the tone interface are the following.
 * At the FFT's symbol rate (4,096 beats in at least 16,320 cycles) the fill never
   waits for the drain. Faster bursts are allowed and are held off by
   ``s_tone_tready``.
-* From the cycle in which the last pilot of a tracked symbol is accepted to the
-  cycle in which its first corrected beat is valid on ``m_det_`` takes at most 36
-  cycles, when the drain of the previous symbol has ended and ``m_det_tready`` is
-  1.
+* From the cycle in which the 64th pilot of a tracked symbol, or the ``tlast``
+  beat of one with fewer pilots, is accepted to the cycle in which its first
+  corrected beat is valid on ``m_det_`` takes at most 36 cycles, when the drain
+  of the previous symbol has ended and ``m_det_tready`` is 1.
+* The tones of symbol n of a packet must not come before output n · L of the
+  packet has left on ``m_fft_``, which holds for any FFT, because at most 8
+  computed updates can wait for their outputs (section 7.3).
 * The tracker pulls in a residual CFO of up to a quarter turn a symbol, about
   +-18 kHz at L = 4,352, since the residual is taken modulo half a turn
   (section 7.2). The coarse CFO from the preamble (``sb_cfo``) must be within
@@ -385,7 +396,8 @@ The symbol is kept or discarded as follows.
   kept. Its fit was requested at that pilot, so it receives its estimate and
   gives its update to the loop (section 7.3) as it would without the error.
 * A reference or uncorrected symbol is kept if its drain has started (section
-  6.3).
+  6.3), which is certain when its first beat was valid on ``m_det_`` before the
+  offending beat was accepted. Otherwise whether it is kept is free.
 * Any other symbol is discarded and its bank released. A tracked symbol
   discarded this way gives no estimate and no update.
 * The drain finishes a kept symbol with its own estimate. Tones that were not
@@ -394,6 +406,7 @@ The symbol is kept or discarded as follows.
   is frozen (section 7.3), and tones pass uncorrected until the next start mark.
 * If the offending beat has index 0 it opens a new symbol, with its start mark if
   it has one. Otherwise beats are dropped up to the next beat with index 0.
+  That beat opens a symbol even when it has ``tlast``, and sets no status bit.
 
 The pulse of ``sb_pkt_start`` that starts the next packet cuts the loop of the
 earlier packet in the same way. The updates of its symbols completed at or before
@@ -403,7 +416,7 @@ Later symbols of the earlier packet are still fitted and drained with their own
 estimates.
 
 After a clk reset the block drops beats up to the first beat with index 0, which
-opens a symbol. This sets no status bit.
+opens a symbol even when it has ``tlast``. This sets no status bit.
 
 6.5 Tone lanes
 --------------
@@ -445,7 +458,8 @@ pilot flag and does not depend on this set.
 For each pilot, a_c = angle(I_c, Q_c) for chain c.
 
 In the reference symbol, a_0 is written to entry j (W0) and a_1 to entry 64 + j
-(W1), and the estimate is φ = 0, s = 0.
+(W1), and the estimate is φ = 0, s = 0. Entries that the reference symbol does
+not write keep their values, which are unknown after power-up.
 
 In each later symbol of the packet, R0 and R1 read ref_0 = entry j and
 ref_1 = entry 64 + j. With the estimate (φ, s) of the symbol before,
@@ -485,6 +499,7 @@ packet start:
     step = STEP_NOMINAL + sat(s_pre + i_s + rnd(e_s · SFO_KP, 16), STEP_LIMIT)
 
 with STEP_NOMINAL = 1.5 · 2^30 and STEP_LIMIT = 64425 (40 ppm of the nominal step).
+The lines are evaluated in order, so w and step use i_f and i_s as just updated.
 The SFO terms are scaled by 2^-16 and the CFO terms by 2^-24, because a slope
 error of one unit a symbol is worth only about 0.35 step units, against 2^24 / L
 NCO units for one unit of phase error.
@@ -499,7 +514,8 @@ round(2^16 · 120 MHz / f_c).
 
 NCO_LIMIT and SFO_RATIO in the preset are the packet's copies (section 8.3). The
 preset is computed after C_K, from the second clk edge after E_K, or later while
-an update of the earlier packet is being computed.
+an update of the earlier packet is being computed or the earlier packet's output
+0 has not yet been formed.
 
 When output 0 of the packet is formed, the loop loads SYMBOL_LENGTH,
 UPDATE_DELAY, CFO_KP, CFO_KI, SFO_KP, SFO_KI and NCO_LIMIT from the copies.
@@ -508,7 +524,9 @@ of the earlier packet that is still being computed at C_K therefore keeps the
 earlier packet's gains and NCO_LIMIT. A packet whose preset or output 0 comes
 after the next packet's capture edge reads the later copy from that edge on.
 This can happen only when the next pair K follows within a few pairs, and such a
-packet is cut from its start (below).
+packet is cut from its start (below). Which copy such a packet's preset reads is
+free when a configuration write falls between the two capture edges and the next
+pair K follows within 16 pairs.
 
 The update of symbol n is in force from output (n + D) · L of the packet, where
 D = UPDATE_DELAY and L = SYMBOL_LENGTH as loaded at output 0. Updates are
@@ -528,9 +546,9 @@ Completion                                       Update reaches the loop at edge
 ===============================================  ==================================
 
 One fit is under way at a time. The loop computes an arrived update in 9 edges,
-after which it waits in the loop's queue for its output. The same multiplier
-computes the preset of the next packet, and an update that arrives during that
-computation waits for it, at most 5 edges.
+after which it waits for its output in the loop's queue, which holds 8 updates.
+The same multiplier computes the preset of the next packet, and an update that
+arrives during that computation waits for it, at most 5 edges.
 
 If at output (n + D) · L the update of symbol n has not arrived, output (n + D) · L
 and those after it wait (``m_fft_tvalid`` 0), ``STATUS.LATE_ESTIMATE`` is set, and
@@ -668,7 +686,8 @@ and the committed IQ set to their reset values and leaves the copies, so the
 next capture edge takes the reset values unless they are written again first.
 
 The tone side latches PILOT_MEAN, LSQ_SLOPE_GAIN and LSQ_PHASE_GAIN at the start
-mark. A write of these during a packet therefore takes effect at the next one.
+mark. A write accepted at or before the clk edge that accepts the start-mark beat
+is used for that packet, and a later one from the next start mark.
 
 8.4 Status
 ----------
@@ -1093,7 +1112,7 @@ Gate                               Drives                      Stages  Arrival  
 =================================  ==========================  ======  ========  ======  ======
 inferred gate                      up to 24 flops              1       286.5     70.7    672.7
 SRAM gate (8)                      one SRAM clock pin          1       286.5     70.7    672.7
-register-file group gate (16)      120 flops, up to 4 levels   5       126.5     222.7   520.7
+register-file group gate (16)      128 flops, up to 4 levels   5       126.5     222.7   520.7
 lane gate                          890 flops, up to 4 levels   5       126.5     222.7   520.7
 =================================  ==========================  ======  ========  ======  ======
 
