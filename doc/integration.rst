@@ -359,6 +359,17 @@ The parent must therefore time hold flat at FF with the block's netlist and
 SPEF. A path that misses must be mended on the parent's side of the port, or a
 block with more hold margin must be asked for.
 
+5.2 Order of the FFT streams
+----------------------------
+
+The FFT between ``m_fft_`` and ``s_tone_`` must keep the rules of the tone
+interface (specification, section 6.1). It must also return a packet's
+reference symbol only after that packet's output 0 has left ``m_fft_``, and
+return no reference symbol for a packet once output 0 of a later packet has
+left, as after a false detection that the real packet follows. A reference
+symbol that comes otherwise is taken as that of the packet whose output 0 left
+last, or of none (specification, section 7.3).
+
 6 Resets
 ========
 

@@ -27,15 +27,18 @@ Every result on the ports is defined bit for bit by this document. The reference
 model (*Koheru-PTU reference model*) implements sections 4 to 7 and is the golden
 reference of the testbench.
 
-This is revision 1.3. Revision 1.1 defined when a configuration write takes
+This is revision 1.4. Revision 1.1 defined when a configuration write takes
 effect (sections 5.4, 7.3 and 8.3), which release 1.0 left open. Revision 1.2
 changes how the next packet's start ends the loop of the packet before it
 (sections 6.4 and 7.3), which resolves known limit 12.7. Revision 1.3 has the
 function of revision 1.2 and gates the clocks of the SRAMs and of most register
-groups to save power (section 11.5). Revision 1.1 is built as an ECO on the
-layout of release 1.0, and revision 1.2 as an ECO on the layout of revision 1.1.
-Revision 1.3 is built anew from synthesis and keeps the outline, pins and power
-grid of revision 1.2 (section 10.1).
+groups to save power (section 11.5). Revision 1.4 holds an opening tone beat
+while its bank drains or the previous fit is under way (section 6.3), pairs each
+packet with its own tone packet, and bounds every wait for an update (section
+7.3). Revision 1.1 is built as an ECO on the layout of release 1.0, and revision
+1.2 as an ECO on the layout of revision 1.1. Revisions 1.3 and 1.4 are built
+anew from synthesis and keep the outline, pins and power grid of revision 1.2
+(section 10.1).
 
 2 Clocks, modes and resets
 ==========================
@@ -380,9 +383,24 @@ The drain of a symbol starts when the drain of the symbol before has ended and
 An entry is read only after it has been written. When a read and a write need one
 SRAM in the same cycle the read goes first. Writes wait in a queue of 8 entries
 for each SRAM, in order, and a tone counts as written only when both chains'
-words are in their SRAMs. ``s_tone_tready`` is 0 while a queue that the next beat
-needs is full, and while the bank that the next symbol needs has not drained.
-``m_det_tready`` at 0 stalls the drain.
+words are in their SRAMs. ``m_det_tready`` at 0 stalls the drain.
+
+The tone side is outside a symbol from a ``tlast`` beat, or from an order error
+that ends a symbol, until the next beat with index 0 is accepted.
+``s_tone_tready`` is 0 in the following cases.
+
+* While a write queue that the next beat needs is full.
+* Outside a symbol, while the bank that the next symbol needs has not drained.
+* Outside a symbol, while the fit of a tracked symbol is under way, from the clk
+  edge that completes it (section 7.3) until its estimate is ready.
+* From the cycle after a beat with index 0 that opens a symbol inside another
+  one (section 6.4) until the bank that its symbol needs has drained and the
+  beat is written.
+
+No entry of a symbol that is still draining is therefore overwritten, and every
+pilot is predicted with the estimate of the symbol before (section 7.2). With
+the pilot set of section 7.1 the 64th pilot comes 44 beats before the next
+index 0, so the fit never holds off a stream of one beat a cycle.
 
 6.4 Order and recovery
 ----------------------
@@ -403,10 +421,13 @@ The symbol is kept or discarded as follows.
 * The drain finishes a kept symbol with its own estimate. Tones that were not
   written leave as zeros with their indices, and ``tlast`` closes the symbol.
 * The packet's tracking stops. No later symbol of the packet is fitted, the loop
-  is frozen (section 7.3), and tones pass uncorrected until the next start mark.
+  of the packet that the tone packet belongs to, if any, is frozen (section 7.3),
+  and tones pass uncorrected until the next start mark.
 * If the offending beat has index 0 it opens a new symbol, with its start mark if
-  it has one. Otherwise beats are dropped up to the next beat with index 0.
-  That beat opens a symbol even when it has ``tlast``, and sets no status bit.
+  it has one. The beat is accepted, and it is written once the bank that its
+  symbol needs has drained, with ``s_tone_tready`` at 0 until then (section
+  6.3). Otherwise beats are dropped up to the next beat with index 0. That beat
+  opens a symbol even when it has ``tlast``, and sets no status bit.
 
 The pulse of ``sb_pkt_start`` that starts the next packet cuts the loop of the
 earlier packet in the same way. The updates of its symbols completed at or before
@@ -462,7 +483,8 @@ In the reference symbol, a_0 is written to entry j (W0) and a_1 to entry 64 + j
 not write keep their values, which are unknown after power-up.
 
 In each later symbol of the packet, R0 and R1 read ref_0 = entry j and
-ref_1 = entry 64 + j. With the estimate (φ, s) of the symbol before,
+ref_1 = entry 64 + j. With the estimate (φ, s) of the symbol before, which is
+ready before the symbol's first beat is accepted (section 6.3),
 
     pred = ph16((φ + s · m) mod 2^32)
     d_c  = (a_c - ref_c - pred) mod 2^16
@@ -489,9 +511,9 @@ of Chou and Wu (*Sampling clock frequency synchronization for WiMAX*, section IV
 7.3 Loop
 --------
 
-Each tracked symbol n (n = 1, 2, ... from the reference symbol) gives an update
-from e_f = sat_32(δφ) and e_s = δs. The loop keeps two integrators, cleared at the
-packet start:
+Each tracked symbol n (n = 1, 2, ... from the reference symbol) of a packet's
+own tone packet (below) gives an update from e_f = sat_32(δφ) and e_s = δs. The
+loop keeps two integrators, cleared at the packet start:
 
     i_f = sat(i_f + rnd(e_f · CFO_KI, 24), NCO_LIMIT)
     w   = sat(w_pre + i_f + rnd(e_f · CFO_KP, 24), NCO_LIMIT)
@@ -550,6 +572,21 @@ after which it waits for its output in the loop's queue, which holds 8 updates.
 The same multiplier computes the preset of the next packet, and an update that
 arrives during that computation waits for it, at most 5 edges.
 
+A tone packet is a reference symbol and the symbols after it up to the next
+start mark. Output 0 of a packet leaves ``m_fft_`` at the clk edge that accepts
+its chain-0 beat. A tone packet belongs to the packet whose output 0 left at the
+latest clk edge before the one that accepts the tone packet's start-mark beat,
+counted since the last clk reset, if that packet has no tone packet yet. It
+belongs to no packet if no output 0 has left since the reset, if that packet
+already has a tone packet, or if output 0 of a later packet leaves at the edge
+of the start mark. Only the updates and order errors of a packet's own tone
+packet act on its loop, and the rules of this section apply to a packet and its
+own tone packet. A tone packet that belongs to no packet is fitted and drained
+with its own estimates (section 6), but its updates are discarded and its order
+errors freeze no loop. They still set ``STATUS.TONE_ORDER`` and act on the tone
+side (section 6.4). A packet that never gets a tone packet does not stop a later
+one.
+
 If at output (n + D) · L the update of symbol n has not arrived, output (n + D) · L
 and those after it wait (``m_fft_tvalid`` 0), ``STATUS.LATE_ESTIMATE`` is set, and
 output (n + D) · L leaves once the update has been computed. An output whose
@@ -565,6 +602,8 @@ is never applied, nor is any later update of the packet.
   awaited and applied as above, and the (w, step) in force after the last of
   them stays until the next packet's output 0.
 * Once the loop is frozen by the next packet's start, as described below.
+* Once the loop is frozen because the packet has had no event for 131,071 clk
+  edges, as described below.
 
 The pulse of ``sb_pkt_start`` that starts the next packet cuts the packet short
 as a tone order error does. With P the clk edge that samples the pulse, the
@@ -606,11 +645,22 @@ is, when a further pulse was sampled before the clk edge that forms its output 0
 is cut from its start. None of its updates is applied, and its preset stays in
 force until the next packet's output 0.
 
-Which updates are applied therefore depends only on the order of two input
-events, the completions of the earlier packet's symbols on ``s_tone_`` and the
-pulse on ``sb_pkt_start``, and on pair K of the next packet, which decides the
-outputs that the earlier packet still forms. For a given pair K it does not
-depend on when an output is formed or on ``m_fft_tready``.
+The events of a packet are its output 0 leaving ``m_fft_``, the accepted start
+mark of its own tone packet and each completion of a tracked symbol of that tone
+packet. If the packet has no event at the clk edges E + 1 to E + 131,071
+(2^17 - 1) after its latest event at edge E, it is cut at edge P = E + 131,071
+exactly as by a pulse of ``sb_pkt_start`` sampled at P, with the rules above. A
+wait for an update therefore ends at the latest about 49 edges after P, also
+when no further tone, pulse or reset comes, and it sets LATE_ESTIMATE as any
+other wait. With ``sb_nsym`` at 0, or larger than the number of symbols that
+come, the FFT-bound stream goes on after the packet's last symbol once this
+bound has passed.
+
+Which updates are applied therefore depends only on events at the ports: the
+edges at which output 0 of each packet leaves ``m_fft_``, the start marks and
+completions on ``s_tone_``, the pulses on ``sb_pkt_start`` and pair K of the
+next packet, which decides the outputs that the earlier packet still forms. It
+does not depend on when an output is formed inside the block.
 
 8 Configuration and status
 ==========================
@@ -709,7 +759,8 @@ LATE_ESTIMATE      start of a wait for an update that has not   before the waiti
 LATE_ESTIMATE is set by every wait for an update that has not arrived, including
 a wait for an update owed at the next packet's start (section 7.3). A wait for an
 update that has arrived but is still being computed does not set it. A wait that
-the next packet's start ends early leaves the bit set.
+is ended early by the next packet's start, or by the cut of a packet without
+events (section 7.3), leaves the bit set.
 
 A read returns the bits as they stand before the aclk edge that accepts its
 address. A bit that is 1 after clk edge E + 1 is therefore returned by a read
@@ -807,10 +858,10 @@ south-west corner of the core.
 
 Revisions 1.1 and 1.2 are built as ECOs on the layout of the revision before
 them, so they keep the outline, the macro row and the pins of this section.
-Revision 1.3 is built anew with the same outline, macro row and power grid, and
-takes every signal pin from a file of pin placements written from the revision
-1.2 final layout (``flow/pins_from_def.py``), so that its abstract is that of
-revision 1.2.
+Revisions 1.3 and 1.4 are built anew with the same outline, macro row and power
+grid, and take every signal pin from a file of pin placements written from the
+revision 1.2 final layout (``flow/pins_from_def.py``), so that their abstract is
+that of revision 1.2.
 
 10.2 Regions
 ------------
@@ -1022,9 +1073,9 @@ synchronous reset first where the register has one, so the enable of a gated
 register with a reset includes ``rst`` and the register still sees the edges
 that reset it. The test enable of every gate is ``scan_en``, so every flop and
 SRAM is clocked in shift mode. aclk has no gate, because all of its registers
-are port registers of AXI4-Lite or ``aresetn``. Every accepted beat is bit-exact
-with revision 1.2, and every output port carries the value of revision 1.2 in
-every cycle.
+are port registers of AXI4-Lite or ``aresetn``. The gates change no port value:
+every output port of revision 1.3 carries the value of revision 1.2 in every
+cycle.
 
 Each SRAM wrapper clocks its macro through ``ptu_clock_gate``, enabled by the
 registered enable that drives ``ce_in``. The macro therefore sees an edge only
