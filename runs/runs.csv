@@ -57,3 +57,12 @@ views-diag,2026-12-21,f3d2c2f views of run rel13d,timing model sessions by hand,
 ci13b,2026-12-21,36d599d,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,"14 passed and 0 failed in 1345 s while the end of run rel13d and the model-writer trials shared the machine (1329 s of steps, function-1.3 498 s, early 318 s); the model tests of release 1.0 and the function checks of revision 1.1 left CI after it"
 ci13c,2026-12-21,369434e,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,"12 passed and 0 failed in 1123 s on an otherwise idle machine (1114 s of steps): function-1.3 with coverage and mutants 487 s, early sign-off 278 s, farrow-carry 1.8 s"
 vcst-rel13d,2026-12-21,f3d2c2f views of run rel13d,views-check-selftest,,,,,,,,"7 of 7 bad inputs fail on the rel13d views in 150 s: FF model read as SS 330.7 ps off, m_fft_tready budget 470 ps late gives -357.8 ps"
+trial-v14a,2026-12-22,first draft of the revision 1.4 RTL (not committed),route_global,-204.0,-15970.2,4.0,3 tracks,,,,"restart hold decoded in front of the write queues' push; current_bank to the queues' clock gate enables missed setup after repair at global route, datapaths elsewhere lost up to 83 ps; route_detail refused (floor -25 ps)"
+trial-v14b,2026-12-22,d350354 (patch RTL),route_detail,13.5,0,12.1,3 tracks,0,14632.5,93388,"restart beat held in its own register and issued again; global route +5.6 ps setup after repair; the routed DEF is identical to rel14's"
+tb-on-1v3,2026-12-22,d350354 bench on the revision 1.3 RTL,"bench (sign-off --only design,bench)",,,,,,,,"the six entries holding bank_busy, pilot_edge, wait_bound and pairing_a to pairing_c fail, the other six pass (runs/signoff_rel14.rst, section 5)"
+fn-1v4,2026-12-22,d350354,function checks (lock design bench coverage mutants),,,,,,,,"12 of 12 entries pass; coverage 96.98% lines 96.45% branches; mutants 27/30 (2 equivalent) and 20/20 (3 equivalent), survivors room_flip term, Farrow h3_low bit 5, CORDIC fold flag; 400 s at -j 8"
+gs-1v4,2026-12-22,d350354 on the trial-v14b layout,gatesim (sign-off --only gatesim),,,,,,,,"24 of 24 on the synthesized and final netlists in 1315 s at -j 6"
+ci14,2026-12-22,f7baf4a,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,"12 passed and 0 failed in 768 s while run rel14 shared the machine; function-1.4 with coverage and mutants 347 s, early sign-off 178 s"
+rel14,2026-12-22,f7baf4a,signoff (whole run),17.4,0,11.5,0,38 (M4.S.2 pending),14632.5,93388,"make signoff of revision 1.4 from a clean checkout in 5791 s under sign-off 1.6d: 1.0 rebuilt (DEF identical to rel12), both ECOs applied, 1.4 built; SIGNOFF OPEN for koheru_ptu_1v4 with drc open on the pending M4.S.2 row alone (38 markers, all at SRAM pin edges); 28 checks pass, goals pass with 51.25 mW and leakage 1.2426 mW; frozen 4 of 4; own checks 5 of 5, floorplan check and clock report pass; views-check fails 6 of 49 items; make exit 2"
+views-nod,2026-12-22,f7baf4a views of run rel14,timing model session by hand,,,,,,,,"shift SS model and hand-off constraints without any set_timing_derate: the same differences (-8.83 ps at s_axil_awvalid/min, 12 ports beyond 2.0 ps), so the derates are not the cause; the flat hold path of s_axil_awvalid ends at u_csr.address_held/D (run views-nod)"
+vcst-rel14,2026-12-22,f7baf4a views of run rel14,views-check-selftest,,,,,,,,"7 of 7 bad inputs fail on the rel14 views in 73 s: FF model read as SS +319.7 ps off, m_fft_tready budget 470 ps late gives -366.0 ps"

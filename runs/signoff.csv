@@ -67,3 +67,20 @@ koheru_ptu_1v3,setup_slack_ns,0.027813
 koheru_ptu_1v3,synth_cells,78536
 koheru_ptu_1v3,timed_endpoints,67210
 koheru_ptu_1v3,wire_length_um,560458
+koheru_ptu_1v4,bench_drain_cycles,8192
+koheru_ptu_1v4,bench_sample_beats_per_kcycle,800
+koheru_ptu_1v4,bench_tone_lanes,1
+koheru_ptu_1v4,bench_tone_latency_cycles,33
+koheru_ptu_1v4,cell_area_um2,14632.5
+koheru_ptu_1v4,core_area_um2,77715.6
+koheru_ptu_1v4,die_area_um2,79197.6
+koheru_ptu_1v4,drain_excess_cycles,0
+koheru_ptu_1v4,excepted_endpoints,0
+koheru_ptu_1v4,exceptions,2
+koheru_ptu_1v4,hold_slack_ns,0.011503
+koheru_ptu_1v4,period_ns,0.83333
+koheru_ptu_1v4,power_mw,51.2547
+koheru_ptu_1v4,setup_slack_ns,0.017441
+koheru_ptu_1v4,synth_cells,79034
+koheru_ptu_1v4,timed_endpoints,67216
+koheru_ptu_1v4,wire_length_um,567696
