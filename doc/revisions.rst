@@ -21,9 +21,11 @@ changes how the next packet's start ends the loop of the packet before it.
 Revision 1.3 has the function of revision 1.2 and gates its clocks to save
 power. It is a respin from synthesis, not an ECO, because gating changes the
 clock tree and most registers, and it keeps the outline, pins, pin order and
-power grid of revision 1.2. Each revision rests on one whole sign-off run from
-a clean checkout, and only the sign-off command's verdict SIGNOFF PASS means
-signed off. Section 7 lists the open items and known weaknesses.
+power grid of revision 1.2. Revision 1.4 mends four faults of the 1.3
+function and is built from synthesis in the same way. Each revision rests on
+one whole sign-off run from a clean checkout, and only the sign-off command's
+verdict SIGNOFF PASS means signed off. Section 8 lists the open items and
+known weaknesses.
 
 2 Builds and checks
 ===================
@@ -32,18 +34,18 @@ signed off. Section 7 lists the open items and known weaknesses.
 --------------------------
 
 ``make ci`` runs the function checks of release 1.0 and of revision 1.2
-(lock, design and bench) on their sources, the revision 1.3 sources (``make
-respin-src``) with their model tests, the tests of the ECO's netlist
+(lock, design and bench) on their sources, the revision 1.4 sources (``make
+respin4-src``) with their model tests, the tests of the ECO's netlist
 comparison and of the power breakdown, the Farrow carry test (``make
 farrow-carry``) and the function checks (lock, design, bench, coverage and
-mutants), the flow of revision 1.3 through scan stitching, the equivalence
-proof of that netlist against the 1.3 RTL, the floorplan and scan checks with
-their self-tests, the project's own checks on revision 1.3, and the early
-sign-off run of ``koheru_ptu_1v3`` on the stitched DEF, and ends with a line
+mutants), the flow of revision 1.4 through scan stitching, the equivalence
+proof of that netlist against the 1.4 RTL, the floorplan and scan checks with
+their self-tests, the project's own checks on revision 1.4, and the early
+sign-off run of ``koheru_ptu_1v4`` on the stitched DEF, and ends with a line
 ``N passed, N failed``. The coverage and mutants of the earlier revisions, the
-model tests of release 1.0 and revision 1.1, and the function checks of
-revision 1.1 ran in their sign-off runs (release, rel11 and rel12), and their
-RTL, model and testbenches no longer change. In run ci13c, a fresh clone
+model tests of release 1.0 and revisions 1.1 and 1.3, and the function checks
+of revisions 1.1 and 1.3 ran in their sign-off runs (release, rel11, rel12 and
+rel13d), and their RTL, model and testbenches no longer change. In run ci13c, a fresh clone
 with an empty home folder on an otherwise idle machine, ``.ci/run`` took
 1,123 s and passed 12 of 12 steps.
 
@@ -56,22 +58,23 @@ kill.
 2.2 Sign-off build
 ------------------
 
-``make signoff`` builds revision 1.3 from a clean checkout (``make
-signoff-1.3``). It rebuilds the release 1.0 database from synthesis to GDS
+``make signoff`` builds revision 1.4 from a clean checkout (``make
+signoff-1.4``). It rebuilds the release 1.0 database from synthesis to GDS
 and holds its DEF to the digest of run rel12 (``make release-digest``),
 applies the ECOs of revisions 1.1 and 1.2 as ``make signoff-1.2`` does, so
-that the frozen check of revision 1.3 has the revision 1.2 final DEF to
-compare with, and then builds revision 1.3 in ``build/v13`` from a copy of
-the sources with the three patches applied in order. That build is the
+that the frozen check of revision 1.4 has the revision 1.2 final DEF to
+compare with, and then builds revision 1.4 in ``build/v14`` from a copy of
+the sources with the four patches applied in order. That build is the
 release flow stage by stage, with the settings of
 ``flow/settings/revision_1v3`` read after the release's. It builds the GDS,
-the picture and the hand-off views from the 1.3 final database, runs the clock
+the picture and the hand-off views from the 1.4 final database, runs the clock
 and register-file reports, the project's own checks, the floorplan check and
 views-check on that layout, and the whole sign-off of
-``signoff/koheru_ptu_1v3.toml`` (``SIGNOFF_FLAGS=--record`` renews
-``runs/signoff.csv``). ``make signoff-1.2``, ``make signoff-1.1`` and ``make
-signoff-1.0`` run the configurations of the earlier revisions on their own
-builds.
+``signoff/koheru_ptu_1v4.toml`` (``SIGNOFF_FLAGS=--record`` renews
+``runs/signoff.csv``). ``make signoff-1.3`` builds revision 1.3 in the same
+way in ``build/v13``, and ``make signoff-1.2``, ``make signoff-1.1`` and
+``make signoff-1.0`` run the configurations of the earlier revisions on their
+own builds.
 
 3 Release 1.0
 =============
@@ -444,22 +447,132 @@ drc                                **open**, 42 M4.S.2 markers at the SRAM pin e
 What stays open in revision 1.3 is the following.
 
 * The pending ``drc`` row above.
-* views-check on the timing models (section 7).
+* views-check on the timing models (section 8).
 * ``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0`` were not
   run with the scripts of revision 1.3. Their builds were rebuilt by run rel13d,
   with the release 1.0 DEF identical to run rel12's.
 * The open items and known weaknesses of section 7.
 
-7 Open items and known weaknesses
+7 Revision 1.4
+==============
+
+7.1 Change
+----------
+
+Revision 1.4 mends four faults of the revision 1.3 function that directed
+simulation at the ports found, on input that the specification allows. It adds
+no feature. The rules that it follows are in the specification, sections 6.3,
+6.4, 7.2 and 7.3, and the FFT's part in the integration notes, section 5.2.
+
+=====================================  =============================================================
+Fault of revision 1.3                  Mend in revision 1.4
+=====================================  =============================================================
+a beat with index 0 that opens a       the tone buffer accepts the beat, holds it in its input
+symbol inside another one was written  register and issues it again once the bank has drained, with
+at once into a bank that a kept        ``s_tone_tready`` at 0 meanwhile
+symbol was still draining
+tone packets were paired with          each tone packet is tagged at its start mark with the count of
+packets by count, so one missing or    outputs 0 that had left ``m_fft_``, and only a packet without a
+extra tone packet stopped every        tone packet owns it; the loop takes updates, order errors and
+later packet                           wait-bound events with its own tag alone
+a wait for an update that never came   a packet that has no event for 131,071 edges is cut as by a
+(``sb_nsym`` 0 or too large) held the  pulse of ``sb_pkt_start``, so every wait ends
+stream for good
+a pilot within 7 cycles of the         outside a symbol ``s_tone_tready`` waits for a fit under way,
+previous 64th pilot was predicted      so the next symbol opens after the estimate is written
+with the estimate from before its fit
+=====================================  =============================================================
+
+The patch ``eco/revision_1v4.patch`` holds the RTL, the model's pairing rule
+and bound, six new runs of the testbench and their cases. Each new run joins
+an existing entry of the bench, which keeps twelve. On the revision 1.3 RTL
+the six entries that hold them fail and the other six pass (run tb-on-1v3,
+``runs/signoff_rel14.rst``), and on the revision 1.4 sources all twelve pass.
+
+The first draft of the restart hold put a decode of the bank state in front
+of the write queues' push, which reached the queues' clock gate enables and
+missed setup by 204 ps at global routing (run trial-v14a). The second draft
+holds the restart beat in a register of its own and issues it again, so the
+push logic is that of revision 1.3. It met setup at global routing with
++5.6 ps after repair and +13.5 ps once routed (run trial-v14b).
+
+7.2 Respin on the release flow
+------------------------------
+
+Revision 1.4 is a fourth patch, applied after the three before it to a copy of
+the sources in ``build/v14/src``, and it is built by the release flow with the
+settings of ``flow/settings/revision_1v3``, as revision 1.3 is (section 6.2).
+Its pins therefore come from the same file of pin placements, and its abstract
+is that of revision 1.2. ``make signoff-1.3`` still builds revision 1.3 in
+``build/v13``.
+
+7.3 Hand-off
+------------
+
+Revision 1.4 is commit f7baf4a, tagged ``v1.4``. It rests on run rel14, one
+``make signoff`` from a clean checkout of that commit with an empty build
+folder (1 h 37 min, ``runs/signoff_rel14.rst``), whose verdict for the
+configuration ``koheru_ptu_1v4`` was SIGNOFF OPEN. The run rebuilt release 1.0
+and found its DEF identical to run rel12's, applied the ECOs of revisions 1.1
+and 1.2, built revision 1.4 and passed 28 checks, among them timing at every
+corner and mode, IR drop, LVS, gate simulation, the function checks, the
+frozen check against the revision 1.2 final DEF and every goal. Every own
+check, the floorplan check and the clock report passed, and views-check failed
+on 6 of its 49 items. Only SIGNOFF PASS is signed off, so revision 1.4 is a
+hand-off with open items and not a signed-off block. The release bars
+(``signoff run --release``) allow nothing open and were not run. The commits
+after f7baf4a hold the records of the run.
+
+The release holds the items below, and ``make signoff`` builds its hand-off
+views from the 1.4 final database.
+
+=================================  ================================================================
+Item                               State in run rel14
+=================================  ================================================================
+function                           that of revision 1.3 with four faults mended (section 7.1)
+respin against revision 1.2        frozen check passes: ports, pins, pin order and outline unchanged
+timing, setup and hold             every corner and mode met with the same constraints and no new
+                                   exception, worst +17.4 ps setup (SS), +11.5 ps hold (FF)
+clocks and clock gates             pass; 829 gates, least enable slack +78.4 ps at SS; clk
+                                   insertion 317.1 ps and skew 41.4 ps at SS, through the gates
+electrical, placement, routing     pass, no router violation
+IR drop and power                  1.27% (VDD), 1.17% (VSS), 51.25 mW at TT, leakage 1.243 mW
+LVS, grid, equivalence, rtl        pass, equivalence against the 1.4 synthesis with its gates
+testbench and gate simulation      the bench of revision 1.4 passes, 16 of 16, and the
+                                   synthesized and final netlists pass, 24 of 24
+coverage and mutants               97.0% lines, 96.4% branches, 27/30 and 20/20
+goals                              power 51.25 of 70 mW, leakage 1.243 of 1.328 mW, latency 33
+                                   cycles, die 79,198 um2, drain and input rate met
+own checks                         every one passes; SLVT 14.2%, utilization 54.1%, scan shift
+                                   through 16 chains
+views-check                        **fails** 6 of 49 items: the models differ from the flat block
+                                   by up to 8.3 ps at 1 to 12 ports a scenario (*Koheru-PTU
+                                   integration*, section 2.5)
+drc                                **open**, 38 M4.S.2 markers at the SRAM pin edges
+                                   (``signoff/pending``, a fault of the check), ``make macro-drc``
+                                   stands in and passes
+=================================  ================================================================
+
+What stays open in revision 1.4 is the following.
+
+* The pending ``drc`` row above.
+* views-check on the timing models (section 8).
+* ``make signoff-1.3``, ``make signoff-1.2``, ``make signoff-1.1`` and ``make
+  signoff-1.0`` were not run with the scripts of revision 1.4. Their builds
+  other than revision 1.3 were rebuilt by run rel14, with the release 1.0 DEF
+  identical to run rel12's.
+* The open items and known weaknesses of section 8.
+
+8 Open items and known weaknesses
 =================================
 
 The open items and known weaknesses are listed below. Each stands also in
 ``signoff/pending``, the specification's known limits (section 12),
 ``tb/README.rst`` or the run records.
 
-* The static IR drop of 1.56% (run rel13d) leaves 1.44% of the supply to the
+* The static IR drop of 1.27% (run rel14) leaves 1.73% of the supply to the
   parent's grid up to the M9 straps (*Koheru-PTU integration*, section 8.2).
-* The worst hold slack at FF is +10.6 ps (run rel13d). Flat timing at a parent
+* The worst hold slack at FF is +11.5 ps (run rel14). Flat timing at a parent
   can read hold inside a block a few picoseconds worse than the block alone,
   so the parent must time hold flat (*Koheru-PTU integration*, section 5.1).
 * The sign-off's ``drc`` counts M4.S.2 markers between two shapes of the kit's
@@ -468,9 +581,10 @@ The open items and known weaknesses are listed below. Each stands also in
   the kit's macro or hiding its metal, so the item stays in
   ``signoff/pending`` as a fault of the check. It was tried again on the
   revision 1.1 layout (run drc-retry, the same 38 markers), on the revision
-  1.2 layout in run rel12 and on the revision 1.3 layout in run rel13d, where
-  the deck's windows held 42 markers, every one at an SRAM pin edge. The project's own check ``make macro-drc`` stands in
-  for it. It applies M4.S.2 and M4.W.5 to every M4 shape of the die and leaves
+  1.2 layout in run rel12, on the revision 1.3 layout in run rel13d, where
+  the deck's windows held 42 markers, and on the revision 1.4 layout in run
+  rel14, where they held 38, every one at an SRAM pin edge. The project's own
+  check ``make macro-drc`` stands in for it. It applies M4.S.2 and M4.W.5 to every M4 shape of the die and leaves
   out only pairs of the abstract's own shapes (``runs/drc_sram_pins.rst``).
   The drc check judges 161 of the die's 805 windows, which it draws.
 * The block has about 1.8 times the planned 52,000 cells, inside the locked
@@ -495,6 +609,8 @@ The open items and known weaknesses are listed below. Each stands also in
   bit 16. The Farrow survivor was not proved equivalent. The locked testbench
   cannot take a better test, so the Farrow carry test of CI (section 2.1)
   kills it outside the bench, and the sign-off still counts it as a survivor.
+  The revision 1.4 RTL left the same three survivors, with 2 and 3 mutants
+  proved equivalent (runs fn-1v4 and rel14).
 * The pulse_sweep run places every pulse one edge before E_K, and each packet
   has one tracked symbol, so a pulse several pairs before pair K, and two owed
   updates of which the second is still in its fit at the pulse, are not run.
@@ -535,21 +651,46 @@ The open items and known weaknesses are listed below. Each stands also in
   is identical to that of run rel11 (trial eco2-2).
 * The rtl check proved 14,500 of 16,102 registers' next states and rests the
   rest on random runs (run rel13d).
-* views-check fails on the views of revision 1.3 (run rel13d). At six ports
-  the timing models differ from the flat block by more than the 2 ps
-  tolerance, up to 8.6 ps pessimistic and, at ``m_det_tready`` at TT and FF,
-  3.5 ps optimistic. The sessions that write the models time those paths as
-  the flat block does, so the difference arises inside the model writer. At
-  ``m_det_tready`` the writer leaves out the full adders' arcs from CON to SN,
-  and at the AXI4-Lite ports the cause was not found. The open timer's writer was worse by far
-  (``runs/signoff_rel13d.rst``, section 4). ``make views-check-selftest``,
-  run on the rel13d views after the run, passed 7 of 7.
-* Of the 890 clock gates of revision 1.3, 280 drive fewer than 8 registers and
-  75 drive one, where the tree stage cut the registers of one enable into
+* views-check fails on the views of revisions 1.3 and 1.4 (runs rel13d and
+  rel14). In each of its six timing comparisons the models differ from the
+  flat block by more than the 2 ps tolerance at 1 to 12 ports, up to 8.3 ps
+  pessimistic at AXI4-Lite inputs and 3.4 ps optimistic at ``m_det_tready``
+  (rel14). The sessions that write the models time those paths as the flat
+  block does, so the difference arises inside the model writer. At
+  ``m_det_tready`` the writer leaves out the full adders' arcs from CON to SN.
+  At the AXI4-Lite ports the cause was not found, and the derates were ruled
+  out on the rel14 views (run views-nod). The open timer's writer was worse by
+  far (``runs/signoff_rel13d.rst``, section 4). ``make
+  views-check-selftest`` is run on the views after each release run.
+* Of the 829 clock gates of revision 1.4, 232 drive fewer than 8 registers and
+  66 drive one, where the tree stage cut the registers of one enable into
   clusters by place. The minimum group width of the specification (section
   11.5) holds for each enable, not for each cluster.
 * ``runs/gate_loads.py``, which shows that no inferred gate drives a buffer,
-  ran on the rel13d DEF after the run and is not part of ``make signoff``.
+  ran on the rel14 DEF after the run and is not part of ``make signoff``.
+* A beat with index 0 that opens a symbol inside another one holds
+  ``s_tone_tready`` at 0 for at least one cycle, also when the symbol it ends
+  is discarded and its bank is free at once. The specification does not ask
+  for that cycle.
+* A packet whose ports show no event for 131,071 edges is cut as by a pulse
+  (specification, section 7.3). A long stall of the FFT, or of the sample
+  source, during a packet therefore ends the packet's tracking.
+* The tone-packet tags of the RTL count outputs 0 in four bits, and the loop
+  compares a tag when its update arrives, 17 edges or less after the fit
+  request. The pairing is exact while fewer than 16 outputs 0 are formed in
+  that time, which the pair rate of section 5.1 ensures. This rests on
+  reasoning, not on a test.
+* The runs of the four faults of revision 1.3 each run one case of their
+  fault: bank_busy a restart without the start bit into a tone packet that
+  belongs to no packet, pilot_edge the values but not how long the index-0
+  beat is held, wait_bound one bound after a 64th pilot with ``sb_nsym`` 0
+  (a ``sb_nsym`` larger than the symbols that come is not run), and the
+  pairing runs one order of events each, without the case of a start mark at
+  the edge of an output 0. A fit requested at ``tlast`` just after the last
+  pilot is not run. Their tones are those of a channel case, not computed from
+  the run's own outputs (``tb/README.rst``).
+* The reference model has no clk reset on its tone side. A caller starts a new
+  one after a reset (``model/README.rst``).
 * The revision 1.1 ECO joined its 216 flops to the nearest leaf nets of their
   trees, which raised the clk skew from 24.4 to 32.0 ps and the aclk skew from
   2.6 to 10.7 ps at SS (runs release and rel11), within the specification's
