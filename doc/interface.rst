@@ -251,6 +251,14 @@ output 0                                                    the wait sets LATE_E
 pair K is already marked                                    is applied
 Tone order error and ``sb_pkt_start`` in one packet         the earlier of the two cuts decides which updates are
                                                             applied
+Start mark after a packet that already has a tone packet,   the tone packet belongs to no packet: it is fitted and
+or with no output 0 since the clk reset                     drained, but its updates and order errors act on no loop
+Output 0 of a packet that never gets a tone packet          the packet's loop is cut 131,071 edges after its last event,
+                                                            or by the next pulse, and a later packet is not held
+No event of a packet for 131,071 clk edges                  the packet is cut as by a pulse of ``sb_pkt_start``, and a
+                                                            wait for its update ends (specification, section 7.3)
+Index-0 beat inside a symbol while the bank it needs        the beat is accepted and held, ``s_tone_tready`` is 0 until
+drains                                                      the bank has drained, and the beat is then written
 clk reset alone with programmed configuration               the copies follow the registers during the reset, so the IQ
                                                             correction and packet parameters stay as programmed
 aclk reset alone in mid-packet                              the registers and committed IQ set return to their reset
