@@ -45,9 +45,9 @@ sign-off run of ``koheru_ptu_1v4`` on the stitched DEF, and ends with a line
 ``N passed, N failed``. The coverage and mutants of the earlier revisions, the
 model tests of release 1.0 and revisions 1.1 and 1.3, and the function checks
 of revisions 1.1 and 1.3 ran in their sign-off runs (release, rel11, rel12 and
-rel13d), and their RTL, model and testbenches no longer change. In run ci13c, a fresh clone
-with an empty home folder on an otherwise idle machine, ``.ci/run`` took
-1,123 s and passed 12 of 12 steps.
+rel13d), and their RTL, model and testbenches no longer change. In run ci14b, a fresh clone of
+commit a926964 with an empty home folder, on a machine shared with a
+testbench helper run, ``.ci/run`` took 786 s and passed 12 of 12 steps.
 
 The Farrow carry test drives ``ptu_farrow`` alone with vectors from the model
 at the two rounding residues where bit 5 of ``h3_low`` reaches bit 16
@@ -484,10 +484,13 @@ with the estimate from before its fit
 =====================================  =============================================================
 
 The patch ``eco/revision_1v4.patch`` holds the RTL, the model's pairing rule
-and bound, six new runs of the testbench and their cases. Each new run joins
+and bound, seven new runs of the testbench and their cases. Each new run joins
 an existing entry of the bench, which keeps twelve. On the revision 1.3 RTL
-the six entries that hold them fail and the other six pass (run tb-on-1v3,
-``runs/signoff_rel14.rst``), and on the revision 1.4 sources all twelve pass.
+the six entries that hold them fail and the other six pass (runs tb-on-1v3
+and tb-on-1v3b, ``runs/signoff_rel14.rst``), and on the revision 1.4 sources
+all twelve pass. The seventh run, pilot_tlast, was added after run rel14 and
+covers a fit requested at ``tlast`` one beat after the symbol's last pilot
+(commit 6b5a16b, run fn-1v4b). The RTL is unchanged by it.
 
 The first draft of the restart hold put a decode of the bank state in front
 of the write queues' push, which reached the queues' clock gate enables and
@@ -682,13 +685,15 @@ The open items and known weaknesses are listed below. Each stands also in
   reasoning, not on a test.
 * The runs of the four faults of revision 1.3 each run one case of their
   fault: bank_busy a restart without the start bit into a tone packet that
-  belongs to no packet, pilot_edge the values but not how long the index-0
-  beat is held, wait_bound one bound after a 64th pilot with ``sb_nsym`` 0
-  (a ``sb_nsym`` larger than the symbols that come is not run), and the
-  pairing runs one order of events each, without the case of a start mark at
-  the edge of an output 0. A fit requested at ``tlast`` just after the last
-  pilot is not run. Their tones are those of a channel case, not computed from
-  the run's own outputs (``tb/README.rst``).
+  belongs to no packet, pilot_edge and pilot_tlast a 64th pilot on the
+  ``tlast`` beat and a fit requested at ``tlast`` one beat after the last
+  pilot, wait_bound one bound after a 64th pilot with ``sb_nsym`` 0 (a
+  ``sb_nsym`` larger than the symbols that come is not run), and the pairing
+  runs one order of events each, without the case of a start mark at the edge
+  of an output 0. Neither pilot run checks how long the index-0 beat is held.
+  pilot_tlast joined the bench after run rel14, so the sign-off's gate
+  simulation of rel14 did not run it. The tones of these runs are those of a
+  channel case, not computed from the run's own outputs (``tb/README.rst``).
 * The reference model has no clk reset on its tone side. A caller starts a new
   one after a reset (``model/README.rst``).
 * The revision 1.1 ECO joined its 216 flops to the nearest leaf nets of their

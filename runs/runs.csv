@@ -66,3 +66,6 @@ ci14,2026-12-22,f7baf4a,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,
 rel14,2026-12-22,f7baf4a,signoff (whole run),17.4,0,11.5,0,38 (M4.S.2 pending),14632.5,93388,"make signoff of revision 1.4 from a clean checkout in 5791 s under sign-off 1.6d: 1.0 rebuilt (DEF identical to rel12), both ECOs applied, 1.4 built; SIGNOFF OPEN for koheru_ptu_1v4 with drc open on the pending M4.S.2 row alone (38 markers, all at SRAM pin edges); 28 checks pass, goals pass with 51.25 mW and leakage 1.2426 mW; frozen 4 of 4; own checks 5 of 5, floorplan check and clock report pass; views-check fails 6 of 49 items; make exit 2"
 views-nod,2026-12-22,f7baf4a views of run rel14,timing model session by hand,,,,,,,,"shift SS model and hand-off constraints without any set_timing_derate: the same differences (-8.83 ps at s_axil_awvalid/min, 12 ports beyond 2.0 ps), so the derates are not the cause; the flat hold path of s_axil_awvalid ends at u_csr.address_held/D (run views-nod)"
 vcst-rel14,2026-12-22,f7baf4a views of run rel14,views-check-selftest,,,,,,,,"7 of 7 bad inputs fail on the rel14 views in 73 s: FF model read as SS +319.7 ps off, m_fft_tready budget 470 ps late gives -366.0 ps"
+ci14b,2026-12-22,a926964,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,"12 passed and 0 failed in 786 s while a testbench run shared the machine; function-1.4 with coverage and mutants 391 s, early sign-off 177 s"
+tb-on-1v3b,2026-12-22,6b5a16b bench on the revision 1.3 RTL,"bench (sign-off --only design,bench)",,,,,,,,"the entry restart,pilot_tlast,pilot_edge fails in pilot_tlast at entry (0, chain 0) of symbol 2 (got ffe7004d, expected ffe7004c); the six entries of the fault runs fail, the other six pass"
+fn-1v4b,2026-12-22,6b5a16b,function checks (lock design bench coverage mutants),,,,,,,,"12 of 12 entries pass with pilot_tlast; coverage 96.98% lines 96.45% branches; mutants 27/30 and 20/20 with the three known survivors; 420 s at -j 8"

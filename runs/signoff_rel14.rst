@@ -206,6 +206,16 @@ the wrong packet, which the run sees in the FFT-bound stream. On the revision
 (run fn-1v4), and the gate simulation passed 24 of 24 on the trial layout's
 netlists in 1,315 s (run gs-1v4).
 
+After the run, the run pilot_tlast joined the bench (commit 6b5a16b) for a
+fit requested at ``tlast`` one beat after the symbol's last pilot. On the
+revision 1.3 RTL its entry failed in pilot_tlast (run tb-on-1v3b)::
+
+    fail run/test=restart,pilot_tlast,pilot_edge: [233685] ERROR detector entry 16384 (lane 0): got chain 0 index 0 data ffe7004d, expected chain 0 index 0 data ffe7004c
+
+On the revision 1.4 sources all twelve entries passed, with the coverage and
+mutants of rel14 (run fn-1v4b). It changes no RTL, and rel14's gate simulation
+did not run it.
+
 The first draft of the restart hold decoded the bank state in front of the
 write queues' push. Its path from ``current_bank`` reached the clock gate
 enables of the queues, and global routing missed setup by 204 ps after repair
