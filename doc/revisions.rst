@@ -47,7 +47,7 @@ model tests of release 1.0 and revisions 1.1 and 1.3, and the function checks
 of revisions 1.1 and 1.3 ran in their sign-off runs (release, rel11, rel12 and
 rel13d), and their RTL, model and testbenches no longer change. In run ci14b, a fresh clone of
 commit a926964 with an empty home folder, on a machine shared with a
-testbench helper run, ``.ci/run`` took 786 s and passed 12 of 12 steps.
+testbench run, ``.ci/run`` took 786 s and passed 12 of 12 steps.
 
 The Farrow carry test drives ``ptu_farrow`` alone with vectors from the model
 at the two rounding residues where bit 5 of ``h3_low`` reaches bit 16
