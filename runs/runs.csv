@@ -69,3 +69,4 @@ vcst-rel14,2026-12-22,f7baf4a views of run rel14,views-check-selftest,,,,,,,,"7 
 ci14b,2026-12-22,a926964,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,"12 passed and 0 failed in 786 s while a testbench run shared the machine; function-1.4 with coverage and mutants 391 s, early sign-off 177 s"
 tb-on-1v3b,2026-12-22,6b5a16b bench on the revision 1.3 RTL,"bench (sign-off --only design,bench)",,,,,,,,"the entry restart,pilot_tlast,pilot_edge fails in pilot_tlast at entry (0, chain 0) of symbol 2 (got ffe7004d, expected ffe7004c); the six entries of the fault runs fail, the other six pass"
 fn-1v4b,2026-12-22,6b5a16b,function checks (lock design bench coverage mutants),,,,,,,,"12 of 12 entries pass with pilot_tlast; coverage 96.98% lines 96.45% branches; mutants 27/30 and 20/20 with the three known survivors; 420 s at -j 8"
+ci14c,2026-12-22,4413649,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,"12 passed and 0 failed in 804 s on an otherwise idle machine; function-1.4 with coverage and mutants 388 s, early sign-off 176 s"
