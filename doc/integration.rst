@@ -383,9 +383,11 @@ The FFT between ``m_fft_`` and ``s_tone_`` must keep the rules of the tone
 interface (specification, section 6.1). It must also return a packet's
 reference symbol only after that packet's output 0 has left ``m_fft_``, and
 return no reference symbol for a packet once output 0 of a later packet has
-left, as after a false detection that the real packet follows. A reference
-symbol that comes otherwise is taken as that of the packet whose output 0 left
-last, or of none (specification, section 7.3).
+left, as after a false detection that the real packet follows. It must return
+at most one reference symbol for each packet, apart from a beat with index 0
+and the start mark that breaks the order inside a symbol (specification,
+section 6.4). A reference symbol that comes otherwise is taken as that of the
+packet whose output 0 left last, or of none (specification, section 7.3).
 
 6 Resets
 ========

@@ -492,13 +492,6 @@ all twelve pass. The seventh run, pilot_tlast, was added after run rel14 and
 covers a fit requested at ``tlast`` one beat after the symbol's last pilot
 (commit 6b5a16b, run fn-1v4b). The RTL is unchanged by it.
 
-The first draft of the restart hold put a decode of the bank state in front
-of the write queues' push, which reached the queues' clock gate enables and
-missed setup by 204 ps at global routing (run trial-v14a). The second draft
-holds the restart beat in a register of its own and issues it again, so the
-push logic is that of revision 1.3. It met setup at global routing with
-+5.6 ps after repair and +13.5 ps once routed (run trial-v14b).
-
 7.2 Respin on the release flow
 ------------------------------
 

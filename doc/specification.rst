@@ -233,6 +233,9 @@ accepted since the clk reset, counted from 0.
 ``s_smp_tready`` stays 1 at four beats in five cycles as long as
 ``m_fft_tready`` is 1, no late-estimate hold is in force (section 7.3) and
 successive pulses of ``sb_pkt_start`` are at least 6 cycles apart (section 5.4).
+A pulse that comes fewer than 6 cycles after the one before can hold
+``s_smp_tready`` at 0 until output 0 of the packet that it starts has left
+``m_fft_``.
 
 5.2 IQ corrector
 ----------------
@@ -547,8 +550,8 @@ earlier packet's gains and NCO_LIMIT. A packet whose preset or output 0 comes
 after the next packet's capture edge reads the later copy from that edge on.
 This can happen only when the next pair K follows within a few pairs, and such a
 packet is cut from its start (below). Which copy such a packet's preset reads is
-free when a configuration write falls between the two capture edges and the next
-pair K follows within 16 pairs.
+free when a configuration write falls between its capture edge and that of a
+later packet whose pair K follows within 16 pairs of its own.
 
 The update of symbol n is in force from output (n + D) · L of the packet, where
 D = UPDATE_DELAY and L = SYMBOL_LENGTH as loaded at output 0. Updates are
