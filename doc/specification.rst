@@ -396,14 +396,20 @@ that ends a symbol, until the next beat with index 0 is accepted.
 * Outside a symbol, while the bank that the next symbol needs has not drained.
 * Outside a symbol, while the fit of a tracked symbol is under way, from the clk
   edge that completes it (section 7.3) until its estimate is ready.
+* Outside a symbol, in the two cycles after the clk edge that accepts a pilot of
+  a reference symbol. A pilot accepted at edge e is written to the register
+  file at edge e + 11, and a pilot accepted at edge e + 3 or later reads it at
+  edge e + 12 or later (section 7.2).
 * From the cycle after a beat with index 0 that opens a symbol inside another
   one (section 6.4) until the bank that its symbol needs has drained and the
   beat is written.
 
-No entry of a symbol that is still draining is therefore overwritten, and every
-pilot is predicted with the estimate of the symbol before (section 7.2). With
-the pilot set of section 7.1 the 64th pilot comes 44 beats before the next
-index 0, so the fit never holds off a stream of one beat a cycle.
+No entry of a symbol that is still draining is therefore overwritten, every
+pilot is predicted with the estimate of the symbol before, and every pilot of a
+later symbol reads the entries that its reference symbol wrote (section 7.2).
+With the pilot set of section 7.1 the last pilot of a symbol comes 44 beats
+before the next index 0, so neither the fit nor the register file writes hold
+off a stream of one beat a cycle.
 
 6.4 Order and recovery
 ----------------------
@@ -486,8 +492,11 @@ In the reference symbol, a_0 is written to entry j (W0) and a_1 to entry 64 + j
 not write keep their values, which are unknown after power-up.
 
 In each later symbol of the packet, R0 and R1 read ref_0 = entry j and
-ref_1 = entry 64 + j. With the estimate (φ, s) of the symbol before, which is
-ready before the symbol's first beat is accepted (section 6.3),
+ref_1 = entry 64 + j, as the reference symbol wrote them, whatever the pilot set
+and the beat spacing: the symbol's first beat is accepted only once the
+reference symbol's writes are done (section 6.3). With the estimate (φ, s) of
+the symbol before, which is ready before the symbol's first beat is accepted
+(section 6.3),
 
     pred = ph16((φ + s · m) mod 2^32)
     d_c  = (a_c - ref_c - pred) mod 2^16
