@@ -27,7 +27,7 @@ Every result on the ports is defined bit for bit by this document. The reference
 model (*Koheru-PTU reference model*) implements sections 4 to 7 and is the golden
 reference of the testbench.
 
-This is revision 1.4. Revision 1.1 defined when a configuration write takes
+This is revision 1.5. Revision 1.1 defined when a configuration write takes
 effect (sections 5.4, 7.3 and 8.3), which release 1.0 left open. Revision 1.2
 changes how the next packet's start ends the loop of the packet before it
 (sections 6.4 and 7.3), which resolves known limit 12.7. Revision 1.3 has the
@@ -35,10 +35,11 @@ function of revision 1.2 and gates the clocks of the SRAMs and of most register
 groups to save power (section 11.5). Revision 1.4 holds an opening tone beat
 while its bank drains or the previous fit is under way (section 6.3), pairs each
 packet with its own tone packet, and bounds every wait for an update (section
-7.3). Revision 1.1 is built as an ECO on the layout of release 1.0, and revision
-1.2 as an ECO on the layout of revision 1.1. Revisions 1.3 and 1.4 are built
-anew from synthesis and keep the outline, pins and power grid of revision 1.2
-(section 10.1).
+7.3). Revision 1.5 also holds it until the reference symbol's register file
+writes are done (section 6.3). Revision 1.1 is built as an ECO on the layout of
+release 1.0, and revision 1.2 as an ECO on the layout of revision 1.1.
+Revisions 1.3, 1.4 and 1.5 are built anew from synthesis and keep the outline,
+pins and power grid of revision 1.2 (section 10.1).
 
 2 Clocks, modes and resets
 ==========================
@@ -870,9 +871,9 @@ south-west corner of the core.
 
 Revisions 1.1 and 1.2 are built as ECOs on the layout of the revision before
 them, so they keep the outline, the macro row and the pins of this section.
-Revisions 1.3 and 1.4 are built anew with the same outline, macro row and power
-grid, and take every signal pin from a file of pin placements written from the
-revision 1.2 final layout (``flow/pins_from_def.py``), so that their abstract is
+Revisions 1.3, 1.4 and 1.5 are built anew with the same outline, macro row and
+power grid, and take every signal pin from a file of pin placements written
+from the revision 1.2 final layout (``flow/pins_from_def.py``), so that their abstract is
 that of revision 1.2.
 
 10.2 Regions
