@@ -18,16 +18,19 @@ ifeq ($(strip $(SLOW_LIBS)),)
 $(error the kit settings in flow/settings/kit.tcl name no Liberty file)
 endif
 
-# Revisions 1.3 and 1.4 are respins from synthesis. The sources of each are a
-# copy of the release sources with the revision patches applied in order, and
-# their stages read the settings of flow/settings/revision_1v3 after the
-# release's. Revision 1.4 changes the function alone, so it keeps them.
+# Revisions 1.3, 1.4 and 1.5 are respins from synthesis. The sources of each
+# are a copy of the release sources with the revision patches applied in
+# order, and their stages read the settings of flow/settings/revision_1v3
+# after the release's. Revisions 1.4 and 1.5 change the function alone, so
+# they keep them.
 RESPIN_BUILD    ?= build/v13
 RESPIN_PATCHES  := eco/revision_1v1.patch eco/revision_1v2.patch eco/revision_1v3.patch
 RESPIN4_BUILD   ?= build/v14
 RESPIN4_PATCHES := $(RESPIN_PATCHES) eco/revision_1v4.patch
+RESPIN5_BUILD   ?= build/v15
+RESPIN5_PATCHES := $(RESPIN4_PATCHES) eco/revision_1v5.patch
 
-ifneq ($(filter $(abspath $(BUILD)),$(abspath $(RESPIN_BUILD) $(RESPIN4_BUILD))),)
+ifneq ($(filter $(abspath $(BUILD)),$(abspath $(RESPIN_BUILD) $(RESPIN4_BUILD) $(RESPIN5_BUILD))),)
 export FLOW_REVISION := revision_1v3
 SOURCE_DIR := $(BUILD)/src/
 else
@@ -445,19 +448,20 @@ register-file-report: $(BUILD)/route_detail/$(TOP).odb
 SIGNOFF_JOBS  ?= 4
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 release-digest
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 release-digest
 
 # Revisions 1.1 and 1.2 are ECOs on the revision before them: the release 1.0
 # database is rebuilt, the ECOs are applied in order, and the views, own
 # checks and sign-off of the revision run on the last one's result.
-# Revisions 1.3 and 1.4 are respins from synthesis, which keep the revision
-# 1.2 abstract.
+# Revisions 1.3, 1.4 and 1.5 are respins from synthesis, which keep the
+# revision 1.2 abstract.
 ECO_MAKE     := $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) BASE_BUILD=$(BUILD)
 ECO2_MAKE    := $(MAKE) --no-print-directory BUILD=$(ECO2_BUILD) BASE_BUILD=$(BUILD)
 RESPIN_MAKE  := $(MAKE) --no-print-directory BUILD=$(RESPIN_BUILD)
 RESPIN4_MAKE := $(MAKE) --no-print-directory BUILD=$(RESPIN4_BUILD)
+RESPIN5_MAKE := $(MAKE) --no-print-directory BUILD=$(RESPIN5_BUILD)
 
-signoff: signoff-1.4
+signoff: signoff-1.5
 
 # $(1) make command of the revision's build, $(2) its final target, $(3) its
 # build folder, $(4) sign-off configuration, $(5) the configuration's
@@ -470,6 +474,12 @@ define revision_signoff
 	signoff run $(4) $(5) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 endef
+
+signoff-1.5:
+	$(MAKE) --no-print-directory final release-digest
+	$(ECO_MAKE) eco
+	$(ECO2_MAKE) eco2
+	$(call revision_signoff,$(RESPIN5_MAKE),final,$(RESPIN5_BUILD),signoff/koheru_ptu_1v5.toml,-D respin=$(RESPIN5_BUILD) -D base=$(ECO2_BUILD),$(RESPIN5_BUILD)/scan_stitch/scan_chains.rpt,respin5)
 
 signoff-1.4:
 	$(MAKE) --no-print-directory final release-digest

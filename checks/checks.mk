@@ -78,7 +78,7 @@ four-state:
 # ----------------------------------------------------------------------------
 
 FARROW_CARRY_DIR  ?= $(CHECKS)/farrow_carry
-FARROW_CARRY_RTL  ?= $(RESPIN4_BUILD)/src/rtl
+FARROW_CARRY_RTL  ?= $(RESPIN5_BUILD)/src/rtl
 FARROW_CARRY_CASE := tests/cases/farrow_carry
 FARROW_CARRY_DATA := pairs.hex outputs.hex
 
@@ -87,7 +87,7 @@ FARROW_CARRY_DATA := pairs.hex outputs.hex
 farrow-carry:
 	@rm -rf $(FARROW_CARRY_DIR) && mkdir -p $(FARROW_CARRY_DIR)
 	@test -f $(FARROW_CARRY_RTL)/ptu_farrow.sv || \
-	    { echo "CHECK farrow-carry FAIL no $(FARROW_CARRY_RTL)/ptu_farrow.sv (make respin4-src)"; exit 1; }
+	    { echo "CHECK farrow-carry FAIL no $(FARROW_CARRY_RTL)/ptu_farrow.sv (make respin5-src)"; exit 1; }
 	@$(PYTHON) tests/gen_farrow_carry.py --out $(FARROW_CARRY_DIR)/vectors > $(FARROW_CARRY_DIR)/vectors.log 2>&1 || \
 	    { tail -n 5 $(FARROW_CARRY_DIR)/vectors.log; echo "CHECK farrow-carry FAIL no vectors from the model"; exit 1; }
 	@for data in $(FARROW_CARRY_DATA); do \

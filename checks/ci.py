@@ -11,34 +11,34 @@ from pathlib import Path
 
 SIGNOFF = "signoff run signoff/koheru_ptu.toml"
 SIGNOFF_1V2 = "signoff run signoff/koheru_ptu_1v2.toml"
-SIGNOFF_1V4 = "signoff run signoff/koheru_ptu_1v4.toml"
-RESPIN = "BUILD=build/v14"
-EARLY_DEF = "build/v14/scan_stitch/koheru_ptu.def"
+SIGNOFF_1V5 = "signoff run signoff/koheru_ptu_1v5.toml"
+RESPIN = "BUILD=build/v15"
+EARLY_DEF = "build/v15/scan_stitch/koheru_ptu.def"
 
 # name, command, time-out in seconds, verdict rule. The coverage and mutants
 # of the earlier revisions ran in their sign-off runs, and their RTL and
-# testbenches no longer change, so CI runs them on the revision 1.4 sources
+# testbenches no longer change, so CI runs them on the revision 1.5 sources
 # alone. The model tests and function checks of release 1.0 and revisions
-# 1.1 and 1.3 ran in their sign-off runs. The function checks of release 1.0
-# and revision 1.2 stay, since every later revision patches their sources.
-# The flow and its proofs run on revision 1.4.
+# 1.1, 1.3 and 1.4 ran in their sign-off runs. The function checks of release
+# 1.0 and revision 1.2 stay, since every later revision patches their
+# sources. The flow and its proofs run on revision 1.5.
 STEPS = [
     ("function", f"{SIGNOFF} --only lock,design,bench --out build/signoff/ci-function -j 8",
      3600, "signoff"),
     ("source-1.2", "make eco2-src", 300, "exit"),
     ("function-1.2", f"{SIGNOFF_1V2} --only lock,design,bench --out build/signoff/ci-function-1v2 -j 8",
      3600, "signoff"),
-    ("source-1.4", "make respin4-src", 300, "exit"),
-    ("model-1.4", "cd build/v14/src && python3 -m pytest -q tests", 600, "exit"),
+    ("source-1.5", "make respin5-src", 300, "exit"),
+    ("model-1.5", "cd build/v15/src && python3 -m pytest -q tests", 600, "exit"),
     ("farrow-carry", f"make farrow-carry {RESPIN}", 300, "exit"),
-    ("function-1.4", f"{SIGNOFF_1V4} --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-1v4 -j 8",
+    ("function-1.5", f"{SIGNOFF_1V5} --only lock,design,bench,coverage,mutants --out build/signoff/ci-function-1v5 -j 8",
      3600, "signoff"),
     ("flow", f"make ci-flow {RESPIN}", 3600, "exit"),
     ("equivalence", f"make equivalence {RESPIN}", 3600, "exit"),
     ("floorplan", f"make check-floorplan check-floorplan-selftest {RESPIN}", 600, "exit"),
     ("own-checks", f"make checks-selftest macro-drc-selftest four-state vt-share {RESPIN} "
-     "FOUR_STATE_RTL=\"$(make -s respin4-rtl-list)\"", 900, "exit"),
-    ("early", f"{SIGNOFF_1V4} --early {EARLY_DEF} --out build/signoff/ci-early -j 8", 3600, "signoff"),
+     "FOUR_STATE_RTL=\"$(make -s respin5-rtl-list)\"", 900, "exit"),
+    ("early", f"{SIGNOFF_1V5} --early {EARLY_DEF} --out build/signoff/ci-early -j 8", 3600, "signoff"),
 ]
 
 # The verdicts that a partial sign-off run may end with.  OPEN means that

@@ -154,6 +154,7 @@ $(eval $(call eco_rules,eco,$(ECO_BUILD),$(BASE_BUILD),$(ECO_PATCH),$(ECO_DIFF_1
 $(eval $(call eco_rules,eco2,$(ECO2_BUILD),$(ECO_BUILD),$(ECO_PATCH) $(ECO2_PATCH),$(ECO_DIFF_1V2),1.2))
 $(eval $(call revision_source,respin,$(RESPIN_BUILD),$(RESPIN_PATCHES),1.3))
 $(eval $(call revision_source,respin4,$(RESPIN4_BUILD),$(RESPIN4_PATCHES),1.4))
+$(eval $(call revision_source,respin5,$(RESPIN5_BUILD),$(RESPIN5_PATCHES),1.5))
 
 # ----------------------------------------------------------------------------
 # Patches
