@@ -21,8 +21,10 @@ endif
 # Revisions 1.3, 1.4 and 1.5 are respins from synthesis. The sources of each
 # are a copy of the release sources with the revision patches applied in
 # order, and their stages read the settings of flow/settings/revision_1v3
-# after the release's. Revisions 1.4 and 1.5 change the function alone, so
-# they keep them.
+# after the release's. Revision 1.4 changes the function alone, so it keeps
+# them. Revision 1.5 reads flow/settings/revision_1v5, which takes those of
+# revision 1.3 and joins the clock gates' test enables to the scan enable
+# leaves beside them.
 RESPIN_BUILD    ?= build/v13
 RESPIN_PATCHES  := eco/revision_1v1.patch eco/revision_1v2.patch eco/revision_1v3.patch
 RESPIN4_BUILD   ?= build/v14
@@ -30,14 +32,19 @@ RESPIN4_PATCHES := $(RESPIN_PATCHES) eco/revision_1v4.patch
 RESPIN5_BUILD   ?= build/v15
 RESPIN5_PATCHES := $(RESPIN4_PATCHES) eco/revision_1v5.patch
 
-ifneq ($(filter $(abspath $(BUILD)),$(abspath $(RESPIN_BUILD) $(RESPIN4_BUILD) $(RESPIN5_BUILD))),)
+ifneq ($(filter $(abspath $(BUILD)),$(abspath $(RESPIN_BUILD) $(RESPIN4_BUILD))),)
 export FLOW_REVISION := revision_1v3
 SOURCE_DIR := $(BUILD)/src/
+REVISION_SETTINGS := $(wildcard flow/settings/revision_1v3/*.tcl)
+else ifeq ($(abspath $(BUILD)),$(abspath $(RESPIN5_BUILD)))
+export FLOW_REVISION := revision_1v5
+SOURCE_DIR := $(BUILD)/src/
+REVISION_SETTINGS := $(wildcard flow/settings/revision_1v3/*.tcl flow/settings/revision_1v5/*.tcl)
 else
 export FLOW_REVISION :=
 SOURCE_DIR :=
+REVISION_SETTINGS :=
 endif
-REVISION_SETTINGS := $(if $(FLOW_REVISION),$(wildcard flow/settings/$(FLOW_REVISION)/*.tcl))
 SYNTH_SOURCES     := $(addprefix $(SOURCE_DIR),$(RTL))
 
 include tools/tools.mk

@@ -209,6 +209,80 @@ if {$leaf_gate_sinks > 0} {
         at most $leaf_gate_sinks registers within $leaf_gate_diameter um each"
 }
 
+# Scan enable of the leaf gates
+# The copies of a gate, and the gates moved to their clusters, keep the test
+# enable net of the first gate of their enable, which can then span the die.
+# Each leaf gate joins the nearest leaf of the scan enable tree that drives a
+# register, and a leaf or trunk buffer left without a load is removed.
+proc remove_unloaded {buffer} {
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} { return 0 }
+    }
+    set input [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    set removed 1
+    if {$input ne "NULL" && [string match scan_enable_trunk_* [$input getName]]} {
+        set driver ""
+        foreach iterm [$input getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver ne ""} { incr removed [remove_unloaded $driver] }
+    }
+    return $removed
+}
+
+if {$leaf_gate_sinks > 0 && $scan_enable_rejoin} {
+    set enable_leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match scan_enable_leaf_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        set drives_register 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![is_gate [$iterm getInst]]} { set drives_register 1 }
+        }
+        if {$drives_register} { lappend enable_leaves [list $net {*}[centre $inst]] }
+    }
+    if {![llength $enable_leaves]} { fail "no scan enable leaf drives a register" }
+
+    set rejoined 0
+    set farthest 0
+    set left {}
+    foreach name [dict keys $gate_members] {
+        set pin [[$block findInst $name] findITerm SE]
+        lassign [centre [$block findInst $name]] gate_x gate_y
+        set nearest ""
+        foreach leaf $enable_leaves {
+            lassign $leaf net x y
+            set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+            if {$nearest eq "" || $distance < $nearest_distance} {
+                set nearest $net
+                set nearest_distance $distance
+            }
+        }
+        set farthest [expr {max($farthest, $nearest_distance)}]
+        set old [$pin getNet]
+        if {$old eq $nearest} continue
+        foreach net [list $old $nearest] {
+            set held [$net isDoNotTouch]
+            $net setDoNotTouch 0
+            if {$net eq $old} { $pin disconnect } else { $pin connect $net }
+            $net setDoNotTouch $held
+        }
+        dict set left [$old getName] $old
+        incr rejoined
+    }
+    set removed 0
+    dict for {name net} $left {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { incr removed [remove_unloaded [$iterm getInst]]; break }
+        }
+    }
+    puts [format "clock: %d leaf gates joined the nearest scan enable leaf, at most %.1f um away, %d buffers\
+        left without a load removed" $rejoined [expr {$farthest / 1000.0}] $removed]
+}
+
 lassign [port_loads clk] clk_net clk_loads
 lassign [port_loads aclk] aclk_net aclk_loads
 if {[llength [dict get $aclk_loads macros]]} { fail "aclk is expected to reach no SRAM" }

@@ -45,6 +45,11 @@ set leaf_gate_diameter    30.0
 set wrapper_gate_pattern  *.u_icg
 set sram_gate_cell        ICGx4_ASAP7_75t_SL
 
+# With 1, the test enable of each leaf gate joins the scan enable leaf nearest
+# to the gate's cluster, instead of the net that the scan stage built for the
+# place that the first gate of its enable had.
+set scan_enable_rejoin    0
+
 # ----------------------------------------------------------------------------
 # Local trees and balance
 # ----------------------------------------------------------------------------
