@@ -197,8 +197,14 @@ read_sdc $model_sdc
 set_propagated_clock [all_clocks]
 read_spef $spef
 
+# With scan_en held by case analysis, the model writer timed the shift-mode
+# AXI4-Lite inputs up to 11.6 ps slower than the same session times them flat
+# (revision 1.5 views at SS). The flat timing is the same with it free, so the
+# model is written with it free, and the model gains arcs from scan_en.
 set model $scratch_dir/${design_top}_${mode}_$corner.lib
+unset_case_analysis [get_ports scan_en]
 write_timing_model -corner $corner -library_name ${design_top}_${mode}_$corner -cell_name $design_top $model
+set_case_analysis [dict get {func 0 shift 1} $mode] [get_ports scan_en]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "views: timing model of $mode at $corner in $model"
@@ -236,8 +242,7 @@ puts [format "views: %d of %d timed inputs with negative hold at %s, worst %s %.
 # Scan enable as data
 # ----------------------------------------------------------------------------
 
-# Both modes hold scan_en by case analysis, so no model has an arc from it.
-# In shift mode it is timed once more without the case analysis, for the
+# In shift mode scan_en is timed once more without the case analysis, for the
 # delay and slack of a scan enable that switches between shift edges.
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
