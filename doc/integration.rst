@@ -120,8 +120,10 @@ rel14 are up to 8.3 ps pessimistic and, at ``m_det_tready``, up to 3.4 ps
 optimistic (section 2.5).
 
 The constant outputs ``s_axil_bresp`` and ``s_axil_rresp`` have no timing
-group, as every AXI4-Lite response is OKAY. Neither model has an arc from
-``scan_en``, which both modes hold constant (section 7.3).
+group, as every AXI4-Lite response is OKAY. Each model is written with
+``scan_en`` free and so has arcs from it, although both modes hold it
+constant (section 7.3). With it held, the model writer timed some shift-mode
+AXI4-Lite inputs up to 11.6 ps slower than the flat block.
 
 2.4 Constraints
 ---------------
@@ -451,9 +453,9 @@ of the port's clock.
 7.3 Scan enable
 ---------------
 
-Both modes hold ``scan_en`` by case analysis, so the models have no arc from
-it. Timed in shift mode as data, it reaches the scan flops after the delays
-below, with the slack of a switch between shift edges under the 2.0 ns budget
+Both modes hold ``scan_en`` by case analysis, and the models carry its arcs
+for a parent that times it as data. Timed in shift mode as data, it reaches
+the scan flops after the delays below, with the slack of a switch between shift edges under the 2.0 ns budget
 (run rel14).
 
 ======  ================  ===============  ==============
@@ -536,8 +538,7 @@ The views leave out the following.
 * Power tables and leakage in the timing models. Power is given in
   section 8.3 only.
 * Antenna values in the abstract. ASAP7 has no antenna rules.
-* An arc from ``scan_en`` (section 7.3) and any timing of ``s_axil_bresp``
-  and ``s_axil_rresp``, which are constant.
+* Any timing of ``s_axil_bresp`` and ``s_axil_rresp``, which are constant.
 * A parasitic corner of its own for SS, TT or FF, since the kit has one set
   of extraction rules.
 * Any power intent file, since the block has one supply and no domain.
