@@ -70,3 +70,10 @@ ci14b,2026-12-22,a926964,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,
 tb-on-1v3b,2026-12-22,6b5a16b bench on the revision 1.3 RTL,"bench (sign-off --only design,bench)",,,,,,,,"the entry restart,pilot_tlast,pilot_edge fails in pilot_tlast at entry (0, chain 0) of symbol 2 (got ffe7004d, expected ffe7004c); the six entries of the fault runs fail, the other six pass"
 fn-1v4b,2026-12-22,6b5a16b,function checks (lock design bench coverage mutants),,,,,,,,"12 of 12 entries pass with pilot_tlast; coverage 96.98% lines 96.45% branches; mutants 27/30 and 20/20 with the three known survivors; 420 s at -j 8"
 ci14c,2026-12-22,4413649,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,"12 passed and 0 failed in 804 s on an otherwise idle machine; function-1.4 with coverage and mutants 388 s, early sign-off 176 s"
+tb-on-1v4,2026-12-22,8f434f4 bench on the revision 1.4 RTL,"bench (sign-off --only design,bench)",,,,,,,,"the entry restart,pilot_tlast,pilot_edge,ref_write fails in ref_write: symbol 2's index 0 accepted 1 cycle after the reference's last pilot, 8191 detector entries and 3801 FFT beats differ, entry (0, chain 0) I -4935 Q -856 against -4965 -661 (the model's figure for the older entries); the other eleven entries pass"
+tb-1v5,2026-12-22,8f434f4 (patch sources),"bench (sign-off --only design,bench)",,,,,,,,"12 of 12 entries (16 items) pass in 103 s at -j 6; ref_write: index 0 accepted 3 cycles after the reference's last pilot, 24576 detector entries and 13336 FFT beats equal"
+fn-1v5,2026-12-22,8f434f4,function checks (lock design bench coverage mutants),,,,,,,,"lock 2/2, 12 of 12 entries pass; coverage 97.00% lines 96.46% branches; mutants 27/30 and 20/20 with the three known survivors; 1561 s at -j 4 beside layout runs"
+trial-v15a,2026-12-22,a73bf75,route_detail,10.6,0,3.2,0,,,,"first revision 1.5 layout; flow routed +12.8 ps setup SS, +3.8 ps hold FF; sign-off timing groups (slack, corners, parasitics pass) failed electrical: 8 scan enable pins of the u_tone_buf.g_queue[4] clock gates at up to 401.7 ps against 320 ps at SS and 6 at TT, on a leaf net of 40 loads over 221 x 168 um that the clock tree's gate copies had joined"
+trial-v15-repair,2026-12-22,a73bf75 with repair_design at global route with scan_en free (not committed),route_detail,,,4.4,0,,,,"repair_design inserted 11 buffers in 8 nets but could not touch the scan enable tree, which the scan stage keeps from repair; the leaf net's test enable slew rose to 426.8 ps in the flow's routed report; dropped"
+trial-v15b,2026-12-22,d6819a9,route_detail,10.6,0,3.3,0,,,,"test enables of 777 leaf gates joined the nearest scan enable leaf (at most 41.3 um away); flow routed +13.6 ps setup SS, +3.1 ps hold FF, one trunk input at 309.2 ps on the list at 95% of the limit; sign-off electrical 13/13, slack 36/36, corners 11/11, parasitics 3/3; revision 1.4 rebuilt from the clock tree stage with the flag off gave its earlier DEF"
+views-diag15,2026-12-22,a73bf75 views of trial-v15a,timing model sessions by hand,,,,,,,,"views-check failed 5 of 49 (s_axil_wstrb[0]/[2] hold -5.68 ps func SS, shift-mode AXI4-Lite setup to -11.58 ps); flat slacks equal with and without the case analysis on scan_en, and a shift SS model written without it left 2 ports beyond 2 ps instead of 15; at s_axil_wstrb[0] hold the writing session's own path and its model differ by 5.97 ps in the AND3 to AO32 (B2) stage, which no input to the writer changed"
