@@ -77,3 +77,4 @@ trial-v15a,2026-12-22,a73bf75,route_detail,10.6,0,3.2,0,,,,"first revision 1.5 l
 trial-v15-repair,2026-12-22,a73bf75 with repair_design at global route with scan_en free (not committed),route_detail,,,4.4,0,,,,"repair_design inserted 11 buffers in 8 nets but could not touch the scan enable tree, which the scan stage keeps from repair; the leaf net's test enable slew rose to 426.8 ps in the flow's routed report; dropped"
 trial-v15b,2026-12-22,d6819a9,route_detail,10.6,0,3.3,0,,,,"test enables of 777 leaf gates joined the nearest scan enable leaf (at most 41.3 um away); flow routed +13.6 ps setup SS, +3.1 ps hold FF, one trunk input at 309.2 ps on the list at 95% of the limit; sign-off electrical 13/13, slack 36/36, corners 11/11, parasitics 3/3; revision 1.4 rebuilt from the clock tree stage with the flag off gave its earlier DEF"
 views-diag15,2026-12-22,a73bf75 views of trial-v15a,timing model sessions by hand,,,,,,,,"views-check failed 5 of 49 (s_axil_wstrb[0]/[2] hold -5.68 ps func SS, shift-mode AXI4-Lite setup to -11.58 ps); flat slacks equal with and without the case analysis on scan_en, and a shift SS model written without it left 2 ports beyond 2 ps instead of 15; at s_axil_wstrb[0] hold the writing session's own path and its model differ by 5.97 ps in the AND3 to AO32 (B2) stage, which no input to the writer changed"
+ci15,2026-12-22,a53f6b4,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,"12 passed and 0 failed in 1155 s (1139 s of steps) while run rel15 shared the machine; function-1.5 with coverage and mutants 553 s, early sign-off 221 s"

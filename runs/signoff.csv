@@ -84,3 +84,20 @@ koheru_ptu_1v4,setup_slack_ns,0.017441
 koheru_ptu_1v4,synth_cells,79034
 koheru_ptu_1v4,timed_endpoints,67216
 koheru_ptu_1v4,wire_length_um,567696
+koheru_ptu_1v5,bench_drain_cycles,8192
+koheru_ptu_1v5,bench_sample_beats_per_kcycle,800
+koheru_ptu_1v5,bench_tone_lanes,1
+koheru_ptu_1v5,bench_tone_latency_cycles,33
+koheru_ptu_1v5,cell_area_um2,14742.6
+koheru_ptu_1v5,core_area_um2,77715.6
+koheru_ptu_1v5,die_area_um2,79197.6
+koheru_ptu_1v5,drain_excess_cycles,0
+koheru_ptu_1v5,excepted_endpoints,0
+koheru_ptu_1v5,exceptions,2
+koheru_ptu_1v5,hold_slack_ns,0.003339
+koheru_ptu_1v5,period_ns,0.83333
+koheru_ptu_1v5,power_mw,51.6588
+koheru_ptu_1v5,setup_slack_ns,0.010619
+koheru_ptu_1v5,synth_cells,79492
+koheru_ptu_1v5,timed_endpoints,67272
+koheru_ptu_1v5,wire_length_um,570682
