@@ -78,3 +78,7 @@ trial-v15-repair,2026-12-22,a73bf75 with repair_design at global route with scan
 trial-v15b,2026-12-22,d6819a9,route_detail,10.6,0,3.3,0,,,,"test enables of 777 leaf gates joined the nearest scan enable leaf (at most 41.3 um away); flow routed +13.6 ps setup SS, +3.1 ps hold FF, one trunk input at 309.2 ps on the list at 95% of the limit; sign-off electrical 13/13, slack 36/36, corners 11/11, parasitics 3/3; revision 1.4 rebuilt from the clock tree stage with the flag off gave its earlier DEF"
 views-diag15,2026-12-22,a73bf75 views of trial-v15a,timing model sessions by hand,,,,,,,,"views-check failed 5 of 49 (s_axil_wstrb[0]/[2] hold -5.68 ps func SS, shift-mode AXI4-Lite setup to -11.58 ps); flat slacks equal with and without the case analysis on scan_en, and a shift SS model written without it left 2 ports beyond 2 ps instead of 15; at s_axil_wstrb[0] hold the writing session's own path and its model differ by 5.97 ps in the AND3 to AO32 (B2) stage, which no input to the writer changed"
 ci15,2026-12-22,a53f6b4,CI (.ci/run in a fresh clone with an empty HOME),,,,,,,,"12 passed and 0 failed in 1155 s (1139 s of steps) while run rel15 shared the machine; function-1.5 with coverage and mutants 553 s, early sign-off 221 s"
+rel15,2026-12-22,4620161,signoff (whole run),10.6,0,3.3,0,42 (M4.S.2 pending),14742.6,94616,"make signoff of revision 1.5 from a clean checkout in 9944 s under sign-off 1.6d: 1.0 rebuilt (DEF identical to rel12), both ECOs applied, 1.5 built (routed DEF identical to trial-v15b); SIGNOFF OPEN for koheru_ptu_1v5 with drc open on the pending M4.S.2 row alone (42 markers, at SRAM pin edges); 28 checks pass with gatesim 24/24 and mutants 2/2 (the three known survivors), goals 6/6 with 51.66 mW; hold +3.3 ps FF at an SRAM address input; own checks, floorplan check and clock report pass; views-check fails 6 of 49 items; make exit 2; the build folder was lost with the machine afterwards"
+rel15b,2026-12-22,4620161,signoff (whole run),10.6,0,3.3,0,42 (M4.S.2 pending),14742.6,94616,"make signoff THREADS=8 SIGNOFF_JOBS=4 without --record in a fresh clone of 4620161, repeating rel15 after its build folder was lost with the machine, 5232 s; final DEF identical to rel15's (36d2309d...), the same sign-off lines and 17 figures, leakage 1.2089 mW, coverage 96.996/96.460, mutants 27/30 and 20/20; verdict SIGNOFF FAIL only because the record check found no koheru_ptu_1v5 row in that commit's runs/signoff.csv (the rows of rel15 came after it); own checks, floorplan check and clock report pass; views-check fails 6 of 49; make exit 2"
+vcst-rel15,2026-12-22,4620161 views of run rel15b,views-check-selftest,,,,,,,,"views-check-selftest: 7 passed, 0 failed in 73 s; the bad inputs (budget_late, cell_unknown, delay_removed, pin_removed, spef_cut, ss_from_ff, stream_foreign) each made views-check fail on the rel15b views; FF model read as SS +313.62 ps at s_axil_wready, late m_fft_tready budget -381.17 ps"
+cpr-rel15,2026-12-22,4620161 views of run rel15b,clock-pair-report,,,,,,,,"clock pair report at SS and FF on the rel15b views in 7 s, exit 0; d allowed -149.8 to +40.4 ps at SS and -50.3 to +17.4 ps at FF"
