@@ -348,7 +348,7 @@ V3    passing   Mutants on the 1.3 RTL caught 27 of 30 with 2 proved equivalent,
                 SRAM wrapper's ``enable_q`` held at 1, and 20 of 20 control mutants with 3, among
                 them ``pilot_stage[7]`` held at 1 (runs fn-1v3 and rel13d). A Farrow survivor was
                 not proved and stays listed, and ``make farrow-carry`` kills it outside the
-                locked testbench (*Koheru-PTU revisions*, section 8). The enable duty
+                locked testbench (*Koheru-PTU revisions*, section 9). The enable duty
                 of each gate on the workload is in ``runs/gate_duty_rel13d.tsv``, highest 0.446
                 (the lane gate).
 V4    passing   Synthesis gave 563 gates for 11,145 bits with none keeping a multiplexer and no

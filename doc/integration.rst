@@ -15,40 +15,48 @@ block specification* and its ports and registers in the *Koheru-PTU interface*.
 This document gives the views of the block and the rules that the parent
 design must keep.
 
-These notes describe revision 1.4. It has the ports and registers of revision
+These notes describe revision 1.5. It has the ports and registers of revision
 1.3 and its clock gating of the SRAMs and of most register groups
-(specification, section 11.5), and it mends four faults of the 1.3 function
-(specification, sections 6.3, 6.4, 7.2 and 7.3).
+(specification, section 11.5). It keeps the four mends of revision 1.4
+(specification, sections 6.3, 6.4, 7.2 and 7.3) and mends one more fault. The
+pilots of a symbol that follows a reference symbol at once now read the pilot
+register file only after the reference's writes (specification, sections 6.3
+and 7.2).
 
-Revision 1.4 is a respin from synthesis, as revision 1.3 is, and not an ECO.
-The whole block is synthesized, placed and routed again by the release flow
-with the settings of ``flow/settings/revision_1v3`` (*Koheru-PTU revisions*,
-sections 6.2 and 7.2). Like revision 1.3, it keeps the abstract of revision
-1.2: the outline, the signal pins with their layers, shapes and order, and the
-M9 supply straps. The pins are placed from the revision 1.2 final DEF, and the
-straps come unchanged from the grid script of revision 1.2. The clock tree,
-the scan chains, the hand-off figures and the timing models are new. The
-frozen check of run rel14 against the revision 1.2 final DEF, which compares
-the ports, pins, pin order and outline but not the straps, passed 4 of 4
-items.
+Revision 1.5 is a respin from synthesis, as revisions 1.3 and 1.4 are, and not
+an ECO. The whole block is synthesized, placed and routed again by the release
+flow with the settings of ``flow/settings/revision_1v5`` (*Koheru-PTU
+revisions*, sections 8.1 and 8.2). These are the settings of revision 1.3 with
+one addition: the clock tree stage joins the test enable of each leaf clock
+gate to the nearest scan enable leaf. Like revisions 1.3 and 1.4, it keeps the
+abstract of revision 1.2: the outline, the signal pins with their layers,
+shapes and order, and the M9 supply straps. The pins are placed from the
+revision 1.2 final DEF, and the straps come unchanged from the grid script of
+revision 1.2. The clock tree, the scan chains, the hand-off figures and the
+timing models are new. The frozen check of run rel15b against the revision 1.2
+final DEF, which compares the ports, pins, pin order and outline but not the
+straps, passed 4 of 4 items.
 
 Synthesis inferred 564 clock gates for 11,162 register bits, and the clock
-tree stage cut them into 804 leaf gates of at most 24 registers within 30 um,
-240 of them copies. With the 25 gates of the clock-gate wrappers, the clock
-report judged 829 gates. The SRAMs are clocked by the gates of their
+tree stage cut them into 830 leaf gates of at most 24 registers within 30 um,
+266 of them copies. With the 25 gates of the clock-gate wrappers, the clock
+report judged 855 gates. The SRAMs are clocked by the gates of their
 wrappers, the registers at the ports get no gate, and aclk has none. The test
-enable of every gate is ``scan_en`` (section 7).
+enable of every gate is ``scan_en`` (section 7). In run rel15b the clock tree
+stage joined the test enables of 777 leaf gates to their nearest scan enable
+leaf, each at most 41.3 um from it.
 
-The figures come from run rel14, the build of commit f7baf4a from a fresh
+The figures come from run rel15b, the build of commit 4620161 from a fresh
 clone by ``make signoff``, which rebuilt release 1.0 and the ECOs of revisions
-1.1 and 1.2 and built revision 1.4 from synthesis. The views were built from
-the final database of revision 1.4. ``make views-check`` with the port-slack
+1.1 and 1.2 and built revision 1.5 from synthesis. The views were built from
+the final database of revision 1.5. ``make views-check`` with the port-slack
 comparison of section 2.4 ran on them within ``make signoff`` and passed 43 of
 49 items, failing the model comparison of each scenario at a few ports
-(section 2.5). ``make clock-pair-report`` and ``make views-check-selftest``,
-which ``make signoff`` does not run, were run on the same views after the run.
-The IR drop, the power and the block's own worst hold slack are figures of the
-sign-off of run rel14. The other figures name their run.
+(section 2.5). ``make clock-pair-report`` (run cpr-rel15) and ``make
+views-check-selftest`` (run vcst-rel15), which ``make signoff`` does not run,
+were run on the same views after the run. The IR drop, the power and the
+block's own worst hold slack are figures of the sign-off of run rel15b. The
+other figures name their run.
 
 2 Views
 =======
@@ -57,8 +65,8 @@ sign-off of run rel14. The other figures name their run.
 ---------
 
 ``make views`` writes the views below into the ``views/`` folder of the build
-that ``BUILD`` names, from its final database. In run rel14, ``make signoff``
-wrote those of revision 1.4 into ``build/v14/views/``, 16 files in all, and
+that ``BUILD`` names, from its final database. In run rel15b, ``make signoff``
+wrote those of revision 1.5 into ``build/v15/views/``, 16 files in all, and
 ``make views-check`` reads them back (section 2.5). The layout is built with
 TONE_LANES = 1. Another lane count changes the width of the ``m_det_`` ports
 and needs a layout of its own.
@@ -108,15 +116,15 @@ A model contains the setup and hold of every input against its clock pin, the
 clock-to-output of every output, the insertion delay of each clock tree
 (``min_clock_tree_path`` and ``max_clock_tree_path``) and the capacitance of
 every input. That capacitance lumps the net from the pin to the first cells,
-which is up to 12.3 fF on the west edge (``s_tone_tdata[65]``) and 16.8 fF at
-``scan_en`` (FF models of run rel14).
+which is up to 11.4 fF on the west edge (``s_smp_tdata[22]``) and 10.7 fF at
+``scan_en`` (FF models of run rel15b).
 
 The delay arcs of a model are nominal. The parent applies its own on-chip
 variation to them as to any cell, and its own clock uncertainty to the
 checks. With the 5% derates and the uncertainties of the block's
 constraints, a model gives the same port timing as the flat block within the
-tolerance of section 2.5 at every port but 12. At those the models of run
-rel14 are up to 8.3 ps pessimistic and, at ``m_det_tready``, up to 3.4 ps
+tolerance of section 2.5 at every port but 3. At those the models of run
+rel15b are up to 5.7 ps pessimistic and, at ``m_det_tready``, up to 4.9 ps
 optimistic (section 2.5).
 
 The constant outputs ``s_axil_bresp`` and ``s_axil_rresp`` have no timing
@@ -136,26 +144,26 @@ section (``clk_arrival``, ``aclk_arrival``), and add it to every input delay
 and take it from every output delay. They hold the clocks, uncertainties,
 derates, the driving cell and load of the specification, the mode's case
 analysis and the budgets, and read in any SDC timer. The mean arrivals that
-the hand-off files of run rel14 set are given below.
+the hand-off files of run rel15b set are given below.
 
 ======  ===============  ================  =======
 Corner  clk mean (ps)    aclk mean (ps)    Run
 ======  ===============  ================  =======
-ss      302.4            321.1             rel14
-tt      235.8            244.1             rel14
-ff      200.7            202.0             rel14
+ss      303.7            324.8             rel15b
+tt      236.9            244.8             rel15b
+ff      201.9            200.7             rel15b
 ======  ===============  ================  =======
 
 The sign-off timer takes the arrival at one reference register near the mean,
 whose clock path it derates early and late like any other, and credits with
 the common path where it shares one with the launching register. Timed with
 the hand-off files, the port slacks of the block differ from those under its
-own constraints by -19.04 to +23.44 ps at SS, -13.73 to +18.11 ps at TT and
--12.06 to +15.40 ps at FF (views-check of run rel14, 754 port slacks a
+own constraints by -23.64 to +23.95 ps at SS, -16.67 to +17.56 ps at TT and
+-13.02 to +15.69 ps at FF (views-check of run rel15b, 754 port slacks a
 scenario, the same range in both modes). The worst port slack that a parent
-sees with the hand-off files alone, drivers included, is +39.1 ps of setup at
-SS (``m_det_tready``) and +30.7 ps of hold at FF (``s_tone_tdata[44]``), run
-rel14. views-check fails a negative one. The hand-off files keep the mean, as
+sees with the hand-off files alone, drivers included, is +34.2 ps of setup at
+SS (``m_det_tready``) and +26.4 ps of hold at FF (``s_tone_tdata[45]``), run
+rel15b. views-check fails a negative one. The hand-off files keep the mean, as
 the specification defines the budgets from it.
 
 2.5 View check
@@ -184,64 +192,52 @@ transitions at the ports are 0 and fall on the first index of the model's
 tables, while the output load of 10 fF falls between two load points of every
 output table, and every value is written to 0.01 ps. The tolerance is 2 ps.
 
-In run rel14 the check passed 43 of its 49 items and again failed the model
-comparison of every scenario. The 12 ports below are beyond the tolerance in
-at least one scenario. Each figure is the model's slack less the flat
-block's, in ps, so a negative one is pessimistic (the parent sees less slack
-than the block has) and a positive one optimistic.
+In run rel15 the check passed 43 of its 49 items and failed the model
+comparison of every scenario, at the three ports below. Each figure is the
+model's slack less the flat block's, in ps, so a negative one is pessimistic
+(the parent sees less slack than the block has) and a positive one
+optimistic.
 
 ========================  =====  =======  =======  =======  ========  ========  ========
 Port                      Check  func ss  func tt  func ff  shift ss  shift tt  shift ff
 ========================  =====  =======  =======  =======  ========  ========  ========
-``s_axil_awvalid``        hold   -0.14    -0.18    -0.17    -8.29     -5.50     -2.43
-``s_axil_wvalid``         hold   -0.02    -0.09    -0.08    -8.17     -5.41     -2.34
-``s_axil_awaddr[10]``     setup  -0.73    -0.59    -0.53    -7.38     -0.58     -0.53
-``s_axil_awaddr[11]``     setup  -0.37    -0.26    -0.32    -7.00     -0.26     -0.32
-``s_axil_awaddr[1]``      setup  0.00     0.00     0.00     -6.64     0.00      0.00
-``s_axil_awaddr[9]``      setup  0.00     0.00     -0.28    -6.64     0.00      -0.28
-``s_axil_awaddr[0]``      setup  0.00     0.00     0.00     -6.63     0.00      0.00
-``s_axil_awaddr[2]``      setup  0.00     0.00     0.00     -6.63     0.00      0.00
-``s_axil_awaddr[8]``      setup  0.00     0.00     0.00     -6.63     0.00      0.00
-``s_axil_wstrb[0]``       hold   -5.68    -3.59    -2.62    -5.68     -3.59     -2.62
-``s_axil_wstrb[2]``       hold   -5.42    -0.76    0.00     -5.42     -0.76     0.00
-``m_det_tready``          setup  +3.39    +1.73    +1.07    +3.39     +1.73     +1.07
+``m_det_tready``          setup  +3.06    +4.85    +3.99    +3.06     +4.85     +3.99
+``s_axil_wstrb[0]``       hold   -4.25    -0.21    0.00     -4.25     -0.21     0.00
+``s_axil_wstrb[2]``       hold   -5.68    -2.48    -0.76    -5.68     -2.48     -0.76
 ========================  =====  =======  =======  =======  ========  ========  ========
 
-Every other port is within 0.78 ps (``s_axil_wready``, setup at TT). The
+Every other port is within 0.84 ps (``s_axil_awaddr[10]``, setup at SS). The
 pessimistic differences take slack that the block has and hide no failure.
-The optimistic one is at ``m_det_tready``, whose model setup slack is 3.4 ps
-more than the flat block's at SS, where the flat slack under the hand-off
-files is still +39.1 ps in func mode. A parent that times these ports with
-the models must allow 4 ps at ``m_det_tready`` or time the block flat.
+The optimistic one is at ``m_det_tready``, whose model setup slack is up to
+4.9 ps more than the flat block's, at TT. At SS the flat slack under the
+hand-off files is +34.2 ps in func mode. A parent that times these ports with
+the models must allow 5 ps at ``m_det_tready`` or time the block flat.
 
-On the views of run rel13d, the timing sessions that write the models timed
-these paths exactly as the flat block does, with the same path and slack, so
-the difference arises inside the model writer of the layout tool. At
+Both differences arise inside the model writer of the layout tool: the
+sessions that write the models time these paths as the flat block does. At
 ``m_det_tready`` the flat worst path runs through a chain of the kit's
 full-adder cells (FAx1), whose SN output is timed from their CON output, an
-output-to-output arc, and the writer leaves that arc out: timed flat with it
-disabled, the port's setup slack equalled the model's within 0.03 ps. At the
-shift-mode AXI4-Lite ports the difference disappeared when the model was
-written without the case analysis on ``scan_en``. The open timer's model
-writer, tried as a stand-in on func_tt and shift_ss of the rel13d block, was
-far worse, up to 186 ps optimistic with 619 and 581 port slacks beyond the
-tolerance, so the views keep the layout tool's models.
+output-to-output arc, and the writer leaves that arc out. Timed flat with it
+disabled, the port's setup slack equalled the model's within 0.03 ps (views of
+run rel13d). At ``s_axil_wstrb[0]`` and ``s_axil_wstrb[2]`` the flat hold
+path runs through an AND3 into the B2 input of an AO32 and on to a
+configuration register. In the writing session the model's hold constraint
+was 5.97 ps above that path's without derates, and the gap went away only
+when the arc of the AND3 or the AO32's B2 arc was cut. No input to the writer
+closed it (run views-diag15). With ``scan_en`` held by case analysis the
+writer was also pessimistic by up to 11.6 ps at shift-mode AXI4-Lite inputs,
+which the flat block times the same either way, so the models are written
+with it free (section 2.3). The open timer's model writer, tried as a stand-in
+on two scenarios of the revision 1.3 block, was far worse, up to 186 ps
+optimistic with 619 and 581 port slacks beyond the tolerance, so the views
+keep the layout tool's models.
 
-On the views of run rel14, with every ``set_timing_derate`` line removed from
-both the model's constraints and the hand-off constraints, the shift-mode
-comparison at SS still put 12 ports beyond the tolerance, the worst again
-``s_axil_awvalid`` (hold) at -8.83 ps against -8.29 ps with them, so the
-derates are not the cause. The flat worst
-hold path of ``s_axil_awvalid`` in shift mode ends at the D pin of
-``u_csr.address_held`` (run views-nod). The cause at the AXI4-Lite ports is
-not known.
-
-``make views-check-selftest`` ran on the views of run rel14 after the run,
-and 7 of 7 bad inputs failed. The FF model read as the SS one was 319.7 ps off
-(``s_axil_wready``), and a budget of ``m_fft_tready`` made 470 ps later gave a
-port slack of -365.95 ps. On views of the block built before run closing,
-the func model at SS timed without the derates was 21 to 31 ps off at every
-output.
+``make views-check-selftest`` ran on the views of run rel15b after the run
+(run vcst-rel15), and 7 of 7 bad inputs failed. The FF model read as the SS
+one was 313.6 ps off (``s_axil_wready``), and a budget of ``m_fft_tready``
+made 470 ps later gave a port slack of -381.17 ps. On views of the block
+built before run closing, the func model at SS timed without the derates was
+21 to 31 ps off at every output.
 
 3 Outline and pins
 ==================
@@ -260,7 +256,7 @@ SRAM row stands against the north edge of the core.
 Every signal pin is a rectangle of 0.024 um by 0.084 um on the die edge, with
 its long side across the edge. The pins lie in the groups below, with the span
 of each group along its edge, counted from the south-west corner, as the
-abstract of run rel14 gives them. No pin is on the north edge.
+abstract of run rel15b gives them. No pin is on the north edge.
 
 ==========================================  =====  =====  ======  =====================
 Pins                                        Edge   Layer  Count   Span (um)
@@ -281,8 +277,8 @@ Pins                                        Edge   Layer  Count   Span (um)
 Pins within a group stand on the 0.096 um track pitch or a multiple of it.
 The abstract keeps the pins of revision 1.2. The respin places every signal
 pin where the revision 1.2 final DEF has it, and each of the 384 signal pins
-of the rel14 abstract has the layer and rectangle of that DEF, which run
-rel14 rebuilt.
+of the rel15b abstract has the layer and rectangle of that DEF, which run
+rel15b rebuilt.
 
 4 Clocks
 ========
@@ -297,24 +293,25 @@ contains no synchronizer. Let d be the arrival of aclk at its pin less that of
 clk at its pin. A later aclk takes from the setup slack of the paths from aclk
 to clk and from the hold slack of those from clk to aclk, and an earlier one
 from the other two. ``make clock-pair-report`` times the four from the
-hand-off views at SS and FF, and gives the range below (views of run rel14).
+hand-off views at SS and FF, and gives the range below (run cpr-rel15 on the
+views of run rel15b).
 
 ======  ==========================  ==========================  ================
 Corner  aclk to clk (setup, hold)   clk to aclk (setup, hold)   d allowed (ps)
 ======  ==========================  ==========================  ================
-ss      +147.6 ps, +139.5 ps        +405.4 ps, +46.7 ps         -139.5 to +46.7
-ff      +273.5 ps, +50.1 ps         +605.7 ps, +15.7 ps         -50.1 to +15.7
+ss      +379.8 ps, +149.8 ps        +424.6 ps, +40.4 ps         -149.8 to +40.4
+ff      +609.2 ps, +50.3 ps         +607.1 ps, +17.4 ps         -50.3 to +17.4
 ======  ==========================  ==========================  ================
 
-The parent must therefore keep d between -50.1 ps and +15.7 ps. In release
+The parent must therefore keep d between -50.3 ps and +17.4 ps. In release
 1.0 the upper end was +1.9 ps, set by the path from the AXI4-Lite register
 ``cfg_iq_gain1`` into the IQ multiplier. Since revision 1.1 the multiplier
 reads the clk copies beside it. The worst setup path from aclk into clk at SS
-now ends at ``scan_out[15]``, whose chain ends at the aclk reset register, and
-has +147.6 ps to spare. The upper end is therefore set by the hold of the
-paths from clk into aclk at FF, the worst of which ends at the scan input of
-``u_csr.cfg_lsq_slope_gain[6]``. The lower end is set by the hold of the paths
-from aclk into clk at FF, at ``u_sample_path.copy_iq_gain0[2]``.
+now ends at the data input of ``u_csr.status[1]`` and has +379.8 ps to spare.
+The upper end is therefore set by the hold of the paths from clk into aclk at
+FF, the worst of which ends at the scan input of
+``u_csr.cfg_lsq_slope_gain[4]``. The lower end is set by the hold of the paths
+from aclk into clk at FF, at ``u_sample_path.copy_iq_phase1[8]``.
 
 4.2 Insertion delay
 -------------------
@@ -322,8 +319,8 @@ from aclk into clk at FF, at ``u_sample_path.copy_iq_gain0[2]``.
 The insertion delay of each tree, from its pin to the register clock pins, is
 given below. The clk tree runs through the clock gates, and the insertion and
 skew are counted through them to the registers and SRAM clock pins behind them
-(15,757 registers and 8 SRAM pins on clk, 369 registers on aclk). The tree
-figures come from the clock report of the routed block of revision 1.4, with
+(15,758 registers and 8 SRAM pins on clk, 369 registers on aclk). The tree
+figures come from the clock report of the routed block of revision 1.5, with
 the 5% derates and the drivers of the block's constraints. The model figures
 are the nominal range of the model's clock tree arcs at a clock transition
 of 0.
@@ -331,16 +328,16 @@ of 0.
 ========================================  ========  ========  ========  ============
 Figure                                    SS (ps)   TT (ps)   FF (ps)   Run
 ========================================  ========  ========  ========  ============
-clk insertion, latest register            317.1     --        216.5     rel14
-clk skew                                  41.4      --        31.8      rel14
-clk port-register spread                  20.9      --        17.3      rel14
-aclk insertion, latest register           322.0     --        202.9     rel14
-aclk skew                                 2.0       --        1.7       rel14
-aclk port-register spread                 2.0       --        1.7       rel14
-clk model insertion, earliest to latest   261.7     206.0     176.9     rel14
-                                          to 314.6  to 249.8  to 216.3
-aclk model insertion, earliest to latest  304.7     233.3     193.9     rel14
-                                          to 318.7  to 243.0  to 201.6
+clk insertion, latest register            321.5     --        219.2     rel15b
+clk skew                                  36.6      --        29.4      rel15b
+clk port-register spread                  32.7      --        25.7      rel15b
+aclk insertion, latest register           325.7     --        202.3     rel15b
+aclk skew                                 1.9       --        2.9       rel15b
+aclk port-register spread                 1.9       --        2.9       rel15b
+clk model insertion, earliest to latest   268.5     211.6     181.2     rel15b
+                                          to 320.3  to 253.0  to 220.1
+aclk model insertion, earliest to latest  307.8     233.5     192.3     rel15b
+                                          to 322.8  to 244.3  to 201.0
 ========================================  ========  ========  ========  ============
 
 The parent's tree must clock the registers of the block's neighbours at the
@@ -361,8 +358,8 @@ least as strongly as BUFx4_ASAP7_75t_R, and every output sees at most 10 fF.
 
 With the driver taken out and every minimum input delay at 0 from the
 sign-off's reference, no input has a negative hold slack at any corner. The
-smallest is +7.5 ps at FF and +28.4 ps at SS, both from ``s_tone_tdata[44]``
-into a ``bank_data`` register of the tone buffer (run rel14). No input
+smallest is +0.9 ps at FF and +19.9 ps at SS, both from ``s_tone_tdata[45]``
+into a ``bank_data`` register of the tone buffer (run rel15b). No input
 therefore needs the parent to hold it past the block's mean arrival. The
 reports stand in ``build/views-scratch/input_hold_MODE_CORNER.rpt``.
 
@@ -370,8 +367,9 @@ reports stand in ``build/views-scratch/input_hold_MODE_CORNER.rpt``.
 -----------------------------
 
 The block has little hold margin of its own. Its worst hold slack at FF, with
-the block timed alone by the sign-off command, is +11.5 ps, at the data input
-of an SRAM (run rel14). Flat timing of a parent with the block's netlist and
+the block timed alone by the sign-off command, is +3.3 ps, from
+``u_tone_buf.u_sram_b0_c1_p0.address_q[10]`` into an address input of its
+SRAM (run rel15b). Flat timing of a parent with the block's netlist and
 SPEF may read hold inside the block a few picoseconds worse than the block
 alone, and a difference of 4 to 6 ps was seen on another design on this kit.
 The parent must therefore time hold flat at FF with the block's netlist and
@@ -423,14 +421,14 @@ logic behind it.
 ----------
 
 Full scan uses 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]``, stitched
-by location after placement. Revision 1.4 is stitched anew, and its chains
-hold 16,126 scan flops in all, which mix clk and aclk flops. The lengths are
-given below, from the stitching report of run rel14.
+by location after placement. Revision 1.5 is stitched anew, and its chains
+hold 16,127 scan flops in all, which mix clk and aclk flops. The lengths are
+given below, from the stitching report of run rel15b.
 
 =======================  ======  =========
 Chains                   Flops   Inverting
 =======================  ======  =========
-0, 8                     1007    yes
+0                        1007    yes
 all others               1008    no
 =======================  ======  =========
 
@@ -456,14 +454,14 @@ of the port's clock.
 Both modes hold ``scan_en`` by case analysis, and the models carry its arcs
 for a parent that times it as data. Timed in shift mode as data, it reaches
 the scan flops after the delays below, with the slack of a switch between shift edges under the 2.0 ns budget
-(run rel14).
+(run rel15b).
 
 ======  ================  ===============  ==============
 Corner  Delay (ps)        Setup slack      Hold slack
 ======  ================  ===============  ==============
-ss      273.5 to 358.3    7525.6 ps        198.1 ps
-tt      199.6 to 245.1    7652.9 ps        146.5 ps
-ff      156.0 to 191.2    7722.7 ps        113.2 ps
+ss      274.2 to 336.2    7549.7 ps        190.6 ps
+tt      199.4 to 250.8    7656.6 ps        145.4 ps
+ff      157.2 to 201.5    7713.5 ps        115.4 ps
 ======  ================  ===============  ==============
 
 8 Power
@@ -476,7 +474,7 @@ The block has one supply pair, VDD and VSS, and no power domain. Its pins are
 the vertical M9 straps of its grid (specification, section 11.4), which run
 over the whole core. The parent's grid must connect to them with M9 straps
 that overlap them, and the parent routes no wire over the block below M9,
-because M1 to M8 are blocked. The straps of the abstract of run rel14 are
+because M1 to M8 are blocked. The straps of the abstract of run rel15b are
 given below, with x counted from the die's west edge. They are those of
 revision 1.2.
 
@@ -493,20 +491,21 @@ by half a pitch (10.8 um) from the core's west edge.
 8.2 IR drop
 -----------
 
-The static drop within the block was 1.27% of the supply on VDD (8.92 mV at
-``clkbuf_1_1__f_clk_tap_channel_3_net`` (256.608, 202.77)) and 1.17% on VSS
-(8.17 mV at the same cell (256.608, 202.5)), run rel14. The sign-off fed each
+The static drop within the block was 1.62% of the supply on VDD (11.37 mV at
+``clkbuf_leaf_2_clk_tap_channel_1_net`` (155.412, 76.41)) and 1.37% on VSS
+(9.56 mV at ``clkbuf_leaf_4_clk_tap_channel_3_net`` (257.256, 86.94)), run
+rel15b. The sign-off fed each
 rail ideally over its 16 M9 straps, against the limit of 3% of section 11.4 of
 the specification. The drop in the parent's grid up to the straps adds to it,
-and only what the worse rail leaves below 3% (1.73% in run rel14) is available
+and only what the worse rail leaves below 3% (1.38% in run rel15b) is available
 for it. The parent must feed the straps along their length, or the block's
 share must be set again at the parent's level.
 
 8.3 Power
 ---------
 
-The block drew 51.3 mW on the testbench's workload at TT (run rel14), about
-73 mA from VDD at 0.70 V. The figure counts 3 mW for each SRAM, which is an
+The block drew 51.66 mW on the testbench's workload at TT (run rel15b), about
+74 mA from VDD at 0.70 V. The figure counts 3 mW for each SRAM, which is an
 estimate (section 9).
 
 9 SRAM model and estimates
@@ -542,5 +541,5 @@ The views leave out the following.
 * A parasitic corner of its own for SS, TT or FF, since the kit has one set
   of extraction rules.
 * Any power intent file, since the block has one supply and no domain.
-* The routed DEF, which stays in ``build/v14/final/`` and which the view check
+* The routed DEF, which stays in ``build/v15/final/`` and which the view check
   reads for the pins.

@@ -22,10 +22,10 @@ Revision 1.3 has the function of revision 1.2 and gates its clocks to save
 power. It is a respin from synthesis, not an ECO, because gating changes the
 clock tree and most registers, and it keeps the outline, pins, pin order and
 power grid of revision 1.2. Revision 1.4 mends four faults of the 1.3
-function and is built from synthesis in the same way. Each revision rests on
-one whole sign-off run from a clean checkout, and only the sign-off command's
-verdict SIGNOFF PASS means signed off. Section 8 lists the open items and
-known weaknesses.
+function and revision 1.5 one fault of the 1.4 function, and each is built
+from synthesis in the same way. Each revision rests on one whole sign-off run
+from a clean checkout, and only the sign-off command's verdict SIGNOFF PASS
+means signed off. Section 9 lists the open items and known weaknesses.
 
 2 Builds and checks
 ===================
@@ -34,18 +34,19 @@ known weaknesses.
 --------------------------
 
 ``make ci`` runs the function checks of release 1.0 and of revision 1.2
-(lock, design and bench) on their sources, the revision 1.4 sources (``make
-respin4-src``) with their model tests, the tests of the ECO's netlist
+(lock, design and bench) on their sources, the revision 1.5 sources (``make
+respin5-src``) with their model tests, the tests of the ECO's netlist
 comparison and of the power breakdown, the Farrow carry test (``make
 farrow-carry``) and the function checks (lock, design, bench, coverage and
-mutants), the flow of revision 1.4 through scan stitching, the equivalence
-proof of that netlist against the 1.4 RTL, the floorplan and scan checks with
-their self-tests, the project's own checks on revision 1.4, and the early
-sign-off run of ``koheru_ptu_1v4`` on the stitched DEF, and ends with a line
+mutants), the flow of revision 1.5 through scan stitching, the equivalence
+proof of that netlist against the 1.5 RTL, the floorplan and scan checks with
+their self-tests, the project's own checks on revision 1.5, and the early
+sign-off run of ``koheru_ptu_1v5`` on the stitched DEF, and ends with a line
 ``N passed, N failed``. The coverage and mutants of the earlier revisions, the
-model tests of release 1.0 and revisions 1.1 and 1.3, and the function checks
-of revisions 1.1 and 1.3 ran in their sign-off runs (release, rel11, rel12 and
-rel13d), and their RTL, model and testbenches no longer change. In run ci14b, a fresh clone of
+model tests of release 1.0 and revisions 1.1, 1.3 and 1.4, and the function
+checks of revisions 1.1, 1.3 and 1.4 ran in their sign-off runs (release,
+rel11, rel12, rel13d and rel14), and their RTL, model and testbenches no
+longer change. In run ci14b, a fresh clone of
 commit a926964 with an empty home folder, on a machine shared with a
 testbench run, ``.ci/run`` took 786 s and passed 12 of 12 steps.
 
@@ -58,23 +59,24 @@ kill.
 2.2 Sign-off build
 ------------------
 
-``make signoff`` builds revision 1.4 from a clean checkout (``make
-signoff-1.4``). It rebuilds the release 1.0 database from synthesis to GDS
+``make signoff`` builds revision 1.5 from a clean checkout (``make
+signoff-1.5``). It rebuilds the release 1.0 database from synthesis to GDS
 and holds its DEF to the digest of run rel12 (``make release-digest``),
 applies the ECOs of revisions 1.1 and 1.2 as ``make signoff-1.2`` does, so
-that the frozen check of revision 1.4 has the revision 1.2 final DEF to
-compare with, and then builds revision 1.4 in ``build/v14`` from a copy of
-the sources with the four patches applied in order. That build is the
+that the frozen check of revision 1.5 has the revision 1.2 final DEF to
+compare with, and then builds revision 1.5 in ``build/v15`` from a copy of
+the sources with the five patches applied in order. That build is the
 release flow stage by stage, with the settings of
-``flow/settings/revision_1v3`` read after the release's. It builds the GDS,
-the picture and the hand-off views from the 1.4 final database, runs the clock
-and register-file reports, the project's own checks, the floorplan check and
-views-check on that layout, and the whole sign-off of
-``signoff/koheru_ptu_1v4.toml`` (``SIGNOFF_FLAGS=--record`` renews
-``runs/signoff.csv``). ``make signoff-1.3`` builds revision 1.3 in the same
-way in ``build/v13``, and ``make signoff-1.2``, ``make signoff-1.1`` and
-``make signoff-1.0`` run the configurations of the earlier revisions on their
-own builds.
+``flow/settings/revision_1v5`` read after the release's (section 8.2). It
+builds the GDS, the picture and the hand-off views from the 1.5 final
+database, runs the clock and register-file reports, the project's own checks,
+the floorplan check and views-check on that layout, and the whole sign-off of
+``signoff/koheru_ptu_1v5.toml`` (``SIGNOFF_FLAGS=--record`` renews
+``runs/signoff.csv``). ``make signoff-1.4`` and ``make signoff-1.3`` build
+revisions 1.4 and 1.3 in the same way in ``build/v14`` and ``build/v13``
+with the settings of ``flow/settings/revision_1v3``, and ``make
+signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0`` run the
+configurations of the earlier revisions on their own builds.
 
 3 Release 1.0
 =============
@@ -231,7 +233,7 @@ What stays open in revision 1.1 is the following.
 * The known limits of section 12 of the specification: the resampler's EVM
   floor, the NCO limit at -40 ppm, register-file bit 15, and an earlier
   packet's update due within one output of the next packet's start (12.7).
-* The open items and known weaknesses of section 7.
+* The open items and known weaknesses of section 9.
 
 5 Revision 1.2
 ==============
@@ -345,7 +347,7 @@ What stays open in revision 1.2 is the following.
 * ``make signoff-1.1`` and ``make signoff-1.0`` were not run again with the
   scripts of revision 1.2. The revision 1.1 layout that those scripts rebuild
   was identical to that of run rel11 in trial eco2-2.
-* The open items and known weaknesses of section 7.
+* The open items and known weaknesses of section 9.
 
 6 Revision 1.3
 ==============
@@ -447,11 +449,11 @@ drc                                **open**, 42 M4.S.2 markers at the SRAM pin e
 What stays open in revision 1.3 is the following.
 
 * The pending ``drc`` row above.
-* views-check on the timing models (section 8).
+* views-check on the timing models (section 9).
 * ``make signoff-1.2``, ``make signoff-1.1`` and ``make signoff-1.0`` were not
   run with the scripts of revision 1.3. Their builds were rebuilt by run rel13d,
   with the release 1.0 DEF identical to run rel12's.
-* The open items and known weaknesses of section 7.
+* The open items and known weaknesses of section 9.
 
 7 Revision 1.4
 ==============
@@ -552,25 +554,143 @@ drc                                **open**, 38 M4.S.2 markers at the SRAM pin e
 What stays open in revision 1.4 is the following.
 
 * The pending ``drc`` row above.
-* views-check on the timing models (section 8).
+* views-check on the timing models (section 9).
 * ``make signoff-1.3``, ``make signoff-1.2``, ``make signoff-1.1`` and ``make
   signoff-1.0`` were not run with the scripts of revision 1.4. Their builds
   other than revision 1.3 were rebuilt by run rel14, with the release 1.0 DEF
   identical to run rel12's.
-* The open items and known weaknesses of section 8.
+* The open items and known weaknesses of section 9.
 
-8 Open items and known weaknesses
+8 Revision 1.5
+==============
+
+8.1 Change
+----------
+
+Revision 1.5 mends one fault of the revision 1.4 function that directed
+simulation at the ports found, on input that the specification allows. It adds
+no feature. The rule that it follows is in the specification, sections 6.3 and
+7.2.
+
+=====================================  =============================================================
+Fault of revision 1.4                  Mend in revision 1.5
+=====================================  =============================================================
+a pilot of a tracked symbol accepted   outside a symbol ``s_tone_tready`` stays 0 for two cycles
+1 or 2 cycles after the reference's    after the clk edge that accepts a pilot of a reference
+pilot of the same number read the      symbol, so the next symbol's pilots read the register file
+register file entry from before the    after the reference's writes
+reference's write
+=====================================  =============================================================
+
+The register file is the one state that a symbol's pilot pipeline writes and
+the next symbol's pilots read that nothing held apart. The estimate is held
+apart by the fit hold of revision 1.4, and the packet parameters and the sums
+of the fit move with the start of a symbol through the same pipeline stages as
+its pilots. With the pilot set of section 7.1 of the specification the last
+pilot of a reference symbol comes 44 beats before the next index 0, so the
+hold never stops a stream.
+
+The patch ``eco/revision_1v5.patch`` holds the RTL, a new run of the
+testbench, ref_write, and the generator of its case. The run joins the entry
+``restart,pilot_tlast,pilot_edge``, so the bench keeps twelve entries. It
+fails on the revision 1.4 RTL (run tb-on-1v4) and passes on revision 1.5 with
+every other entry (run tb-1v5).
+
+8.2 Respin on the release flow
+------------------------------
+
+Revision 1.5 is a fifth patch, applied after the four before it to a copy of
+the sources in ``build/v15/src``, and it is built by the release flow with the
+settings of ``flow/settings/revision_1v5``. Those read the settings of
+revision 1.3 and set one more: the clock tree stage joins the test enable of
+each leaf clock gate to the scan enable leaf nearest to it. The tree stage
+copies gates by place, and each copy used to keep the test enable net of the
+first gate of its enable. In the first 1.5 layout one such net spanned
+221 x 168 um with 40 loads, and the sign-off's slew limit failed at 8 test
+enable pins (run trial-v15a, ``runs/signoff_rel15.rst``). Revisions 1.3 and 1.4
+keep their settings, and revision 1.4 rebuilt with the new clock tree script
+gave its earlier DEF. The pins come from the same file of pin placements as
+those of revisions 1.3 and 1.4, and the abstract is that of revision 1.2.
+
+8.3 Hand-off
+------------
+
+Revision 1.5 is commit 4620161, tagged ``v1.5``. It rests on run rel15, one
+``make signoff`` from a clean checkout of that commit with an empty build
+folder (2 h 46 min, ``runs/signoff_rel15.rst``), whose verdict for the
+configuration ``koheru_ptu_1v5`` was SIGNOFF OPEN. The run rebuilt release 1.0
+and found its DEF identical to run rel12's, applied the ECOs of revisions 1.1
+and 1.2, built revision 1.5 and passed 28 checks, among them timing at every
+corner and mode, IR drop, LVS, gate simulation with the run ref_write, the
+function checks, the frozen check against the revision 1.2 final DEF and every
+goal. Every own check, the floorplan check and the clock report passed, and
+views-check failed on 6 of its 49 items. Only SIGNOFF PASS is signed off, so
+revision 1.5 is a hand-off with open items and not a signed-off block. The
+release bars (``signoff run --release``) allow nothing open and were not run.
+The commits after 4620161 hold the records of the run. The build folder of
+rel15 was lost with its machine, and run rel15b repeated the run on the same
+commit for the reports that its record had not kept.
+
+The release holds the items below, and ``make signoff`` builds its hand-off
+views from the 1.5 final database.
+
+=================================  ================================================================
+Item                               State in run rel15
+=================================  ================================================================
+function                           that of revision 1.4 with one fault mended (section 8.1)
+respin against revision 1.2        frozen check passes: ports, pins, pin order and outline unchanged
+timing, setup and hold             every corner and mode met with the same constraints and no new
+                                   exception, worst +10.6 ps setup (SS), +3.3 ps hold (FF)
+clocks and clock gates             pass; 855 gates, least enable slack +82.7 ps at SS; clk
+                                   insertion 321.5 ps and skew 36.6 ps at SS, through the gates
+electrical, placement, routing     pass, no router violation
+IR drop and power                  1.62% (VDD), 1.37% (VSS), 51.66 mW at TT, leakage 1.209 mW
+LVS, grid, equivalence, rtl        pass, equivalence against the 1.5 synthesis with its gates
+testbench and gate simulation      the bench of revision 1.5 passes, 16 of 16, and the
+                                   synthesized and final netlists pass, 24 of 24, with
+                                   pilot_tlast and ref_write
+coverage and mutants               97.0% lines, 96.5% branches, 27/30 and 20/20
+goals                              power 51.66 of 70 mW, leakage 1.209 of 1.328 mW, latency 33
+                                   cycles, die 79,198 um2, drain and input rate met
+own checks                         every one passes; SLVT 10.5%, utilization 54.2%, scan shift
+                                   through 16 chains
+views-check                        **fails** 6 of 49 items: the models differ from the flat block
+                                   by up to 5.7 ps at 1 to 3 ports a scenario (*Koheru-PTU
+                                   integration*, section 2.5)
+drc                                **open**, 42 M4.S.2 markers at the SRAM pin edges
+                                   (``signoff/pending``, a fault of the check), ``make macro-drc``
+                                   stands in and passes
+=================================  ================================================================
+
+What stays open in revision 1.5 is the following.
+
+* The pending ``drc`` row above.
+* views-check on the timing models (section 9).
+* ``make signoff-1.4``, ``make signoff-1.3``, ``make signoff-1.2``, ``make
+  signoff-1.1`` and ``make signoff-1.0`` were not run with the scripts of
+  revision 1.5. Their builds other than revisions 1.3 and 1.4 were rebuilt by
+  run rel15, with the release 1.0 DEF identical to run rel12's, and revision
+  1.4 rebuilt from its clock tree stage with the 1.5 scripts gave its earlier
+  DEF (run trial-v15b).
+* The open items and known weaknesses of section 9.
+
+9 Open items and known weaknesses
 =================================
 
 The open items and known weaknesses are listed below. Each stands also in
 ``signoff/pending``, the specification's known limits (section 12),
 ``tb/README.rst`` or the run records.
 
-* The static IR drop of 1.27% (run rel14) leaves 1.73% of the supply to the
+* The static IR drop of 1.62% (run rel15) leaves 1.38% of the supply to the
   parent's grid up to the M9 straps (*Koheru-PTU integration*, section 8.2).
-* The worst hold slack at FF is +11.5 ps (run rel14). Flat timing at a parent
-  can read hold inside a block a few picoseconds worse than the block alone,
-  so the parent must time hold flat (*Koheru-PTU integration*, section 5.1).
+* The worst hold slack at FF is +3.3 ps (run rel15), from an SRAM wrapper's
+  address register into an address input of its SRAM, whose hold figure rests
+  on the kit's typical-only Liberty. Flat timing at a parent can read hold
+  inside a block a few picoseconds worse than the block alone, so the parent
+  must time hold flat (*Koheru-PTU integration*, section 5.1).
+* With the driver taken out and every minimum input delay at 0, the smallest
+  input hold slack at FF is +0.9 ps, at ``s_tone_tdata[45]`` (views of run
+  rel15b, *Koheru-PTU integration*, section 5), against +7.5 ps in rel14.
 * The sign-off's ``drc`` counts M4.S.2 markers between two shapes of the kit's
   SRAM abstract alone, a signal pin 24 nm from the end of a supply strap on one
   track, 23 pins in each macro. The block cannot change them without editing
@@ -578,8 +698,9 @@ The open items and known weaknesses are listed below. Each stands also in
   ``signoff/pending`` as a fault of the check. It was tried again on the
   revision 1.1 layout (run drc-retry, the same 38 markers), on the revision
   1.2 layout in run rel12, on the revision 1.3 layout in run rel13d, where
-  the deck's windows held 42 markers, and on the revision 1.4 layout in run
-  rel14, where they held 38, every one at an SRAM pin edge. The project's own
+  the deck's windows held 42 markers, on the revision 1.4 layout in run
+  rel14, where they held 38, and on the revision 1.5 layout in run rel15,
+  where they held 42, every one at an SRAM pin edge. The project's own
   check ``make macro-drc`` stands in for it. It applies M4.S.2 and M4.W.5 to every M4 shape of the die and leaves
   out only pairs of the abstract's own shapes (``runs/drc_sram_pins.rst``).
   The drc check judges 161 of the die's 805 windows, which it draws.
@@ -605,8 +726,8 @@ The open items and known weaknesses are listed below. Each stands also in
   bit 16. The Farrow survivor was not proved equivalent. The locked testbench
   cannot take a better test, so the Farrow carry test of CI (section 2.1)
   kills it outside the bench, and the sign-off still counts it as a survivor.
-  The revision 1.4 RTL left the same three survivors, with 2 and 3 mutants
-  proved equivalent (runs fn-1v4 and rel14).
+  The revision 1.4 and 1.5 RTL left the same three survivors, with 2 and 3
+  mutants proved equivalent (runs fn-1v4, rel14, fn-1v5 and rel15).
 * The pulse_sweep run places every pulse one edge before E_K, and each packet
   has one tracked symbol, so a pulse several pairs before pair K, and two owed
   updates of which the second is still in its fit at the pulse, are not run.
@@ -647,23 +768,28 @@ The open items and known weaknesses are listed below. Each stands also in
   is identical to that of run rel11 (trial eco2-2).
 * The rtl check proved 14,500 of 16,102 registers' next states and rests the
   rest on random runs (run rel13d).
-* views-check fails on the views of revisions 1.3 and 1.4 (runs rel13d and
-  rel14). In each of its six timing comparisons the models differ from the
-  flat block by more than the 2 ps tolerance at 1 to 12 ports, up to 8.3 ps
-  pessimistic at AXI4-Lite inputs and 3.4 ps optimistic at ``m_det_tready``
-  (rel14). The sessions that write the models time those paths as the flat
-  block does, so the difference arises inside the model writer. At
-  ``m_det_tready`` the writer leaves out the full adders' arcs from CON to SN.
-  At the AXI4-Lite ports the cause was not found, and the derates were ruled
-  out on the rel14 views (run views-nod). The open timer's writer was worse by
-  far (``runs/signoff_rel13d.rst``, section 4). ``make
-  views-check-selftest`` is run on the views after each release run.
-* Of the 829 clock gates of revision 1.4, 232 drive fewer than 8 registers and
-  66 drive one, where the tree stage cut the registers of one enable into
+* views-check fails on the views of revisions 1.3, 1.4 and 1.5 (runs rel13d,
+  rel14 and rel15). In each of its six timing comparisons of rel15 the models
+  differ from the flat block by more than the 2 ps tolerance at 1 to 3 ports,
+  up to 5.7 ps pessimistic at ``s_axil_wstrb[2]`` (hold) and 4.9 ps optimistic
+  at ``m_det_tready``. The sessions that write the models time those paths as
+  the flat block does, so the difference arises inside the model writer. At
+  ``m_det_tready`` the writer leaves out the full adders' arcs from CON to SN,
+  and at the write strobes it times an AND3 to AO32 stage 6 ps slower than its
+  own session does, which no input to the writer closed (run views-diag15).
+  The pessimism of up to 8.3 ps at shift-mode AXI4-Lite inputs in rel14 came
+  from writing the models with the case analysis on ``scan_en``, and revision
+  1.5 writes them with it free. The open timer's writer was worse by far
+  (``runs/signoff_rel13d.rst``, section 4). ``make views-check-selftest`` is
+  run on the views after each release run.
+* Of the 855 clock gates of revision 1.5, 270 drive fewer than 8 registers and
+  81 drive one, where the tree stage cut the registers of one enable into
   clusters by place. The minimum group width of the specification (section
   11.5) holds for each enable, not for each cluster.
 * ``runs/gate_loads.py``, which shows that no inferred gate drives a buffer,
-  ran on the rel14 DEF after the run and is not part of ``make signoff``.
+  is not part of ``make signoff``. It ran on the final DEF of run rel15b,
+  which is that of rel15, after the run, and found the 830 inferred gates
+  driving 11,162 registers and nothing else.
 * A beat with index 0 that opens a symbol inside another one holds
   ``s_tone_tready`` at 0 for at least one cycle, also when the symbol it ends
   is discarded and its bank is free at once. The specification does not ask
@@ -685,8 +811,19 @@ The open items and known weaknesses are listed below. Each stands also in
   runs one order of events each, without the case of a start mark at the edge
   of an output 0. Neither pilot run checks how long the index-0 beat is held.
   pilot_tlast joined the bench after run rel14, so the sign-off's gate
-  simulation of rel14 did not run it. The tones of these runs are those of a
+  simulation of rel14 did not run it, and that of rel15 did. The tones of these runs are those of a
   channel case, not computed from the run's own outputs (``tb/README.rst``).
+* The run of the revision 1.4 fault, ref_write, runs one case: reference
+  pilots on indices 4094 and 4095, tracked pilots on indices 0 and 1, one beat
+  a cycle. A tracked pilot offered 2 cycles after the reference's, other pilot
+  numbers, two or three lanes, and a tracked symbol that follows its reference after a stall of
+  ``m_fft_tready`` are not run. The run checks that index 0 is not accepted
+  before the third edge after the reference's last pilot, and not when the
+  hold ends, so a hold longer than two cycles would still pass
+  (``tb/README.rst``).
+* The check block of ref_write in the testbench repeats that of pilot_edge,
+  which a duplicate search on the patched sources found. It was kept apart so
+  that the runs of the earlier revisions stay as they were.
 * The reference model has no clk reset on its tone side. A caller starts a new
   one after a reset (``model/README.rst``).
 * The revision 1.1 ECO joined its 216 flops to the nearest leaf nets of their
