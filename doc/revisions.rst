@@ -46,9 +46,9 @@ sign-off run of ``koheru_ptu_1v5`` on the stitched DEF, and ends with a line
 model tests of release 1.0 and revisions 1.1, 1.3 and 1.4, and the function
 checks of revisions 1.1, 1.3 and 1.4 ran in their sign-off runs (release,
 rel11, rel12, rel13d and rel14), and their RTL, model and testbenches no
-longer change. In run ci14b, a fresh clone of
-commit a926964 with an empty home folder, on a machine shared with a
-testbench run, ``.ci/run`` took 786 s and passed 12 of 12 steps.
+longer change. In run ci15, a fresh clone of commit a53f6b4 with an empty
+home folder, on a machine shared with run rel15, ``.ci/run`` took 1,155 s and
+passed 12 of 12 steps.
 
 The Farrow carry test drives ``ptu_farrow`` alone with vectors from the model
 at the two rounding residues where bit 5 of ``h3_low`` reaches bit 16
